@@ -1,0 +1,300 @@
+Clocks, resets and test clocking
+================================
+
+The slice runs on two functional clocks and one test clock. ``core_clk`` at
+1.11 GHz clocks the whole datapath in both levels. ``axi_clk`` at 555 MHz clocks
+only the AXI4-Lite front end, and it is made outside from the core clock at 1:2
+with rising edges aligned. ``test_clk`` at 750 MHz is asynchronous to both and
+feeds the test clock generator, which gates it into five staggered shift clocks,
+one for each bank and one for the top.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period (ns)
+     - source
+     - modes
+   * - ``core_clk``
+     - 0.9009
+     - north pin
+     - func
+   * - ``axi_clk``
+     - 1.8018
+     - north pin
+     - func
+   * - ``test_clk``
+     - 1.3333
+     - west pin
+     - func, shift, capture
+   * - ``shift_clk_bank0`` to ``shift_clk_bank3``, ``shift_clk_top``
+     - 6.6667
+     - generated at the five group clock gates
+     - shift
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - ``test_mode``
+     - ``scan_en``
+     - what clocks the groups
+   * - func
+     - 0
+     - 0
+     - ``core_clk`` and ``axi_clk``
+   * - shift
+     - 1
+     - 1, timed as a test pin into the generator
+     - one ``test_clk`` pulse per group in every frame of five
+   * - capture
+     - 1
+     - 0
+     - every ``test_clk`` pulse, through all five gates at once
+
+``test_clk`` is defined in every mode because the generator's own flops always
+run on it. In func the sampled enable is forced low by ``test_mode``, so every
+scan enable is static, and the muxes do not select the gated test clocks. Paths
+between ``core_clk`` and ``axi_clk`` are timed as synchronous, with the AXI
+clock's period and aligned edges, and carry no synchronizer.
+
+In the bank's own constraints the clock on its ``clk`` pin is named
+``core_clk`` in func, ``shift_clk`` in shift and ``test_clk`` in capture.
+
+Group clock muxes
+-----------------
+
+Six ``slc_clock_mux`` cells pick each group's clock. Each is a kit AO22 with an
+inverter on the select, and the select is ``test_mode``, which is static in
+every mode, so no glitch protection is needed.
+
+=======================  ==================  ====================  ===============
+mux                      ``clk0`` (func)     ``clk1`` (test)       drives
+=======================  ==================  ====================  ===============
+``u_clock_mux_bank<b>``  ``core_clk``        bank gate ``b``       bank ``clk`` pin
+``u_clock_mux_core``     ``core_clk``        top gate              top core tree
+``u_clock_mux_axi``      ``axi_clk``         top gate              top AXI tree
+=======================  ==================  ====================  ===============
+
+Each bank mux stands in the spine next to its bank's ``clk`` pin. The core and
+AXI muxes of the top stand at the spine's centre, at the root of the top's
+trees. In test mode both of the top's trees run from the same gated clock, and
+a top chain that passes from one tree to the other does so through a lockup
+latch.
+
+Test clock generator
+--------------------
+
+``slc_test_clock`` runs on ``test_clk`` and holds a five-bit one-hot ring, the
+sampled scan enable, and the five group clock gates (``u_gate_bank0`` to
+``u_gate_bank3`` and ``u_gate_top``). Its flops are outside the scan chains.
+The sampled enable, forced low while ``test_mode`` is low, is the only scan
+enable in the slice. It drives the gate enables, every scan flop's enable and
+the test enable of every functional clock gate, and it goes to each bank's
+``scan_en`` pin.
+
+While the sampled enable is high, the ring advances on every ``test_clk`` pulse
+and each group's gate opens only in its own slot, bank 0 in slot 0 through the
+top in slot 4. Every group therefore gets one pulse in five, and group ``k``
+rises 1.3333 ns after group ``k-1``. As generated clocks, group ``k`` takes
+edges ``1+2k``, ``2+2k`` and ``11+2k`` of ``test_clk`` (``k`` = 4 for the top).
+``scan_en`` is sampled only at the slot 4 pulse, so every group sees whole
+frames only.
+
+::
+
+   test_clk pulse     0   1   2   3   4   5   6   7   8   9
+   ring slot          0   1   2   3   4   0   1   2   3   4
+
+   test_clk           ^^__^^__^^__^^__^^__^^__^^__^^__^^__^^__
+   shift_clk_bank0    ^^__________________^^__________________
+   shift_clk_bank1    ____^^__________________^^______________
+   shift_clk_bank2    ________^^__________________^^__________
+   shift_clk_bank3    ____________^^__________________^^______
+   shift_clk_top      ________________^^__________________^^__
+   scan_en sampled                    *                   *
+
+   one character is 0.333 ns, one frame is 6.667 ns
+
+The staggering keeps the group edges apart, so the five groups never switch at
+once and the shift current is spread over the frame. It is also the reason why
+every chain stays inside one group.
+
+While the sampled enable is low, the ring is held at slot 0 and all five gates
+are open, so every ``test_clk`` pulse clocks all groups at once. In this state
+``scan_en`` is sampled on every pulse. An earlier version sampled it only in
+slot 4 here as well, and since the ring was held at slot 0 it could never leave
+capture.
+
+Leaving and entering shift
+--------------------------
+
+A test with one capture between two loads runs as follows:
+
+1. In shift, the tester lowers ``scan_en`` in the ``test_clk`` period that
+   follows a top-group pulse. The frame then completes as a shift frame, and
+   its slot 4 pulse samples the low level.
+2. The tester stops ``test_clk``, waits five periods, raises ``scan_en``, and
+   waits five more periods.
+3. The next pulse clocks every group with the scan enable still low, which is
+   the capture, and samples the high level.
+4. The pulse after that starts a new frame in slot 0, and shifting goes on.
+
+Every pulse given between steps 1 and 2 is one more capture pulse in all groups.
+Note that step 3 is a capture even though ``scan_en`` is already high at the
+pin, so a pattern that gives a separate capture pulse before raising ``scan_en``
+captures twice.
+
+The five-cycle multicycle path
+------------------------------
+
+The path from the ``scan_en`` pin to the generator's sampling flop carries a
+setup multiplier of 5 and a hold multiplier of 4 on ``test_clk``, for the
+following reason.
+
+``scan_en`` is a test pin with half a shift period (3.333 ns) of external
+delay, which is longer than one ``test_clk`` period. In shift the flop uses the
+pin only at the slot 4 pulse, and the tester changes it only just after such a
+pulse, so the pin has five periods to settle. With the sampled enable low the
+flop samples on every pulse, but the tester then stops ``test_clk`` for five
+periods around each change. In both states the value that the flop takes has
+been stable for five ``test_clk`` periods, 6.667 ns. The scan run of the bench
+asserts both tester rules.
+
+Insertion delay and skew
+------------------------
+
+The skew limit is 120 ps for the core clock across both levels and within each
+shift group. The core clock enters at the middle of the north pin band, runs
+down the spine to its centre, and branches from there to the top's registers
+and to the four bank muxes. The four bank pins then lie at about the same
+distance from the branch point, and so do the north and south port registers.
+
+The figures below are planned, at the slow corner. The clock-tree run will
+replace them with measured ones, and none has been measured yet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - from
+     - to
+     - insertion (ps)
+     - spread (ps)
+   * - top
+     - ``core_clk`` pin
+     - spine centre (227 um trunk)
+     - 70
+     -
+   * - top
+     - spine centre
+     - top registers, port registers, top SRAM clock pins
+     - 170 (240 from the pin)
+     - 40
+   * - top
+     - spine centre
+     - bank ``clk`` pins, group mux included
+     - 60 (130 from the pin)
+     - 15
+   * - bank
+     - ``clk`` pin
+     - bank registers and SRAM clock pins
+     - 110 (240 from the pin)
+     - 40
+
+A top register sees its clock between 220 and 260 ps after the pin, and a bank
+register between 212 and 268 ps. The planned skew across the hierarchy is
+therefore about 55 ps, which leaves 65 ps of the limit for the difference
+between the bank's timing view and its real tree and for the two levels' trees
+tracking differently across corners. The AXI tree is balanced to the same
+240 ps, so that the 1:2 edges stay aligned at the registers.
+
+The port budgets count from the mean clock arrival at the port registers. Each
+port register must lie within 5% of the period (45 ps) of that mean. The planned
+spread of 40 ps among the top's sinks keeps every port register well inside
+that.
+
+In shift and capture, ``test_clk`` enters on the west edge at the middle
+channel's height and runs to the generator at the spine centre, beside the core
+clock's branch point. From there each gate output follows the same branch as
+the core clock to its group's mux, so the group trees are the functional trees.
+Within a bank group the skew is the bank tree's 40 ps. Within the top group it
+is the spread between the top's core and AXI trees, which are balanced to each
+other. In capture, paths between the top and a bank cross groups, and their
+skew is the same as in func because the branches are matched.
+
+The SRAM clock pins are not on a tree of their own. They are balanced with the
+registers that drive their inputs, because the SRAM views ask for 50 ps of hold
+at every corner. With a separate macro tree each SRAM input would need about
+two hold buffers. With balanced clocks the register's clock-to-output (about
+35 ps at the fast corner) and the collar's mux cover most of the 50 ps, and the
+hold buffers only add the rest.
+
+As built
+--------
+
+The first clock trees give these figures (runs, record Clock tree and
+routing). The bank's tree has 1,466 buffers and insertion delays of 471.5 to
+499.0 ps from the ``clk`` pin, twice the plan, because the tree is bounded
+for skew (30 ps) rather than built for a short insertion. With the 5% derates
+the arrivals at the flops spread over 149.9 ps at the slow corner and 64.5 ps
+at the fast one; the latest flops are those of the out register's nine clock
+gates, which get three buffers in front of their clock pins on purpose,
+because their enable comes straight from ``out_ready``. That spread is over
+the 120 ps limit and stands in the pending list. At the top the bank clock
+pins see the clock at about 270 ps against 852 ps for the top's registers,
+so the top's tree is not yet balanced to the banks.
+
+Three changes to the plan came out of the runs:
+
+- The scan enable gets a planned buffer tree at both levels, built over the
+  placed pins before timing repair (24 pins a leaf, 8 branches a buffer, 994
+  leaf buffers in a bank), with a short branch of its own for the clock-gate
+  test inputs and the bank pins. Repair had shrunk the enable's buffers and
+  strung them into a serial chain of about 2 ns, because the enable is constant
+  in every mode that the flow timed.
+- The chains are reordered by clock leaf after the tree, so that each shift
+  path runs between flops on the same or a neighbouring leaf. That cut the
+  bank's hold buffers at the tree from about 18,500 to 7,000.
+- At the top, the test clock generator's registers are put back on the gates'
+  own clock net, and the AXI tree gets 14 buffers so that its mean arrival
+  matches the core tree's in func (787.7 against 781.6 ps). In shift and
+  capture the AXI registers still end about 580 ps late, which is open.
+
+Reset distribution
+------------------
+
+Both resets are asynchronous at the pins and synchronous everywhere inside,
+because the kit's scan flops have no reset pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - path
+     - cycles from pin
+   * - ``core_rst_n``
+     - ``slc_sync2`` on the core tree, then one register in ``u_reset`` that
+       feeds the top's units and each bank's ``rst_n`` pin, then the bank's
+       input register and its reset tree
+     - 3 at the top, 4 in the banks
+   * - ``axi_rst_n``
+     - ``slc_sync2`` on the AXI tree, then the AXI front end
+     - 2 AXI cycles
+
+The reset nets are ordinary single-cycle data paths, buffered like any other
+high-fanout net. The bank's reset register drives every bank flop that needs a
+reset within one core cycle. If its tree does not fit, the bank may add a
+register stage, which only delays the sweep by a cycle. The request credits are
+released only once every sweep has ended, so no outside behaviour depends on
+the exact depth.
+
+Since the resets act through the clock, ``core_clk`` and ``axi_clk`` must run
+while their resets are low. The scan enable, ``test_mode`` and the scan chain
+pins are not registered at the bank edge. The scan enable reaches every scan
+flop through a buffer tree straight from the generator, and it changes only
+just after a sampling pulse, so it has one ``test_clk`` period (1.333 ns) to
+reach the group that fires next.
