@@ -1,0 +1,46 @@
+#!/usr/bin/env bash
+# Runs the integration checks in order and prints one line per check and a total.
+# A check that can't run counts as failed.
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+passed=0
+failed=0
+log_dir=build/ci
+mkdir -p "$log_dir"
+
+check() {
+    local name=$1
+    shift
+    local log="$log_dir/$name.log"
+    local start=$SECONDS
+    if "$@" >"$log" 2>&1; then
+        passed=$((passed + 1))
+        echo "PASS $name ($((SECONDS - start)) s)"
+    else
+        failed=$((failed + 1))
+        echo "FAIL $name ($((SECONDS - start)) s), last lines of $log:"
+        tail -n 15 "$log" | sed 's/^/    /'
+    fi
+}
+
+
+check lock signoff lock
+check bank_function signoff run signoff/slc_bank.toml --only lock,design,bench,mutants,coverage --out build/ci/signoff_bank
+check slice_function signoff run signoff/slc_slice.toml --only lock,design,bench,mutants,coverage --out build/ci/signoff_slice
+check docs make docs
+check route_bank make route-bank views-bank
+check place_slice make place-top
+check clock_tree_slice make build/slc_slice/9_clock_tree.odb
+check early_bank signoff run signoff/slc_bank.toml --early build/slc_bank/8_detail_place.def --out build/ci/early_bank
+check early_slice signoff run signoff/slc_slice.toml --early build/slc_slice/8_detail_place.def --out build/ci/early_slice
+check floorplan make check-floorplan
+check netlist_simulations make netlist-sims
+check netlist_simulations_fail_on_bad_inputs make netlist-sims-fails
+check floorplan_check_fails_on_bad_input make check-floorplan-fails
+check equivalence_bank make equivalence-bank
+check equivalence_fails_on_bad_input make equivalence-fails
+check cell_checks_fail_on_bad_input make check-cells-fails
+
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
