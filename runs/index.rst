@@ -1,0 +1,122 @@
+Runs
+====
+
+Each row is a run that decided something. Timing is setup at the slow corner
+with 5% derates and 27 ps of uncertainty, with placement parasitics and ideal
+clocks, in the functional mode unless the row says otherwise. Hold is the
+worst hold slack of the same run. Overflow counts global-route edges short of
+tracks in the congestion estimate, and DRC counts the router's violations.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - stage reached
+     - WNS (ps)
+     - TNS (ns)
+     - hold (ps)
+     - overflow
+     - DRC
+     - cell area (um2)
+   * - 001
+     - bank
+     - detailed placement
+     - -222.0
+     - -68.5
+     - -6.6
+     - 0
+     - not routed
+     - 13,698
+   * - 002
+     - bank
+     - detailed placement
+     - -1,570
+     - -2.41
+     - not read
+     - 1,395
+     - not routed
+     - not read
+   * - 001 (RTL restructured)
+     - bank
+     - detailed placement
+     - +40.7
+     - 0
+     - +19.1
+     - 0
+     - not routed
+     - 13,938 (48,830 with SRAMs and taps)
+   * - 003
+     - top
+     - detailed placement
+     - -152.1
+     - -14.7
+     - not read
+     - 5 edges
+     - not routed
+     - 13,013
+   * - 003 (idle check off the pin)
+     - top
+     - detailed placement
+     - +1.9
+     - 0
+     - +25.4
+     - 5 edges
+     - not routed
+     - 12,849
+   * - 004, shift
+     - top
+     - detailed placement
+     - -842.8
+     - -1,743
+     - +24.4
+     - 5 edges
+     - not routed
+     - 12,849
+   * - 004 (commit 7a8bbfb), func
+     - top
+     - detailed placement
+     - -0.1
+     - -0.0001
+     - +25.5
+     - 5 edges
+     - not routed
+     - 13,173
+   * - 006
+     - bank
+     - routed, GDS
+     - -2.5
+     - -0.0025
+     - +14.0 (fast +7.1)
+     - 0
+     - 0
+     - 17,962
+   * - 006
+     - top
+     - clock tree, global route failed
+     - -66.2
+     - -12.5
+     - -33.0 (shift -230.7)
+     - 665 edges
+     - not routed
+     - 17,777
+   * - 005
+     - top
+     - mutant draw, 22 of 30 caught
+     - not a layout run
+     -
+     -
+     -
+     -
+     -
+
+The models, the bench and the netlist simulations are described with their
+figures in the verification plan. The records, one file each in this folder,
+named by their number:
+
+- 001: Bank, first placement
+- 002: Bank, density cap in the SRAM channels
+- 003: Top, first placement
+- 004: Both levels in every mode at placement
+- 005: Mutant check, baseline and first draw
+- 006: Clock tree and routing
