@@ -80,10 +80,12 @@ mux                      ``clk0`` (func)     ``clk1`` (test)       drives
 =======================  ==================  ====================  ===============
 
 Each bank mux stands in the spine next to its bank's ``clk`` pin. The core and
-AXI muxes of the top stand at the spine's centre, at the root of the top's
-trees. In test mode both of the top's trees run from the same gated clock, and
-a top chain that passes from one tree to the other does so through a lockup
-latch.
+AXI muxes of the top drive the roots of the top's trees. The flow does not fix
+their place, and the placer puts them near the spine's centre, where the shadow
+SRAMs take the east part of the middle (about x 386 to 440 um, y 194 to
+290 um). In test mode both of the top's trees run from the same gated clock,
+and a top chain that passes from one tree to the other does so through a
+lockup latch.
 
 Test clock generator
 --------------------
@@ -186,7 +188,7 @@ replace them with measured ones, and none has been measured yet.
      - spread (ps)
    * - top
      - ``core_clk`` pin
-     - spine centre (227 um trunk)
+     - spine centre (242 um trunk)
      - 70
      -
    * - top

@@ -109,7 +109,7 @@ routing needs a routed layout.
        0.057 um2 per logic cell after the SRAMs and scan flops.
      - serious
      - Outlines set from the first synthesis: 332 x 234 um per bank (64% at
-       detailed placement) and 782 x 484 um for the top.
+       detailed placement) and 790 x 484 um for the top.
      - floorplan and scan check (CI), placement
    * - R12
      - The core clock entered on the west edge, 300 um from the spine. The

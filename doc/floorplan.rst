@@ -1,7 +1,7 @@
 Floorplan
 =========
 
-The slice is a rectangle of 782 x 484 um. The four banks stand two by
+The slice is a rectangle of 790 x 484 um. The four banks stand two by
 two on either side of a north-south spine about 100 um wide, which holds the
 top's logic and its three SRAMs. The west banks are placed R0 and the east banks
 MY, so the pin edge of every bank faces the spine. The mesh pins sit at the
@@ -10,20 +10,21 @@ pins on the west edge.
 
 ::
 
-     x = 0    12                 344 346      446 448                 780 782
+     x = 0    12                 344 350      450 456                 788 790
    y=484 +----+-------------------+--+----------+--+-------------------+--+
          |    |                   |  |  mesh    |  |                   |  |
          |    |   bank 0 (R0)     |  | pins,    |  |   bank 1 (MY)     |  |
          | W  |   332 x 234       |  | ingress, |  |   332 x 234       |  |
          | e  |             pins >|  | egress   |  |< pins             |  |
-         | s  +-------------------+  |          |  +-------------------+  |
-         | t        middle channel 12 um  spine 100 um                    |
-         |    +-------------------+  |  shadow  |  +-------------------+  |
-   axi_, |    |   bank 2 (R0)     |  |  SRAMs,  |  |   bank 3 (MY)     |  |
-   test  |    |   332 x 234       |  |  control |  |   332 x 234       |  |
-   pins  |    |             pins >|  |  mem_if  |  |< pins             |  |
-         |    |                   |  |  mem pins|  |                   |  |
+         | s  +-------------------+  |  +-----+ |  +-------------------+  |
+         | t    middle channel 12 um |  |SRAMs| |   middle channel 12 um  |
+         |    +-------------------+  |  +-----+ |  +-------------------+  |
+   axi_, |    |   bank 2 (R0)     |  |  control,|  |   bank 3 (MY)     |  |
+   test  |    |   332 x 234       |  |  mem_if, |  |   332 x 234       |  |
+   pins  |    |             pins >|  |  mem pins|  |< pins             |  |
+         |    |                   |  |          |  |                   |  |
      y=0 +----+-------------------+--+----------+--+-------------------+--+
+                                     spine 100 um
 
 The derivations below start from the plan's estimates. The first synthesis
 then set the outlines, as the section Outlines from the first synthesis
@@ -80,20 +81,23 @@ area, 23,839 of them flops. With the scan flops and taps the cells take
 15,673 um2, so at 62% the core is (15,673 + 31,973) / 0.62 = 76,850 um2. We
 kept the planned aspect ratio, which gives a core of 329.84 x 231.84 um inside
 1.08 um margins and a bank of 332 x 234 um (1.42:1). Detailed placement
-reached 64% utilization in it. The top is then 12 + 2 x 332 + 2 + 100 + 2 + 2
-= 782 um wide and 2 + 2 x 234 + 12 + 2 = 484 um tall (1.62:1). Its first
-synthesis gave 86,661 cells with 13,113 um2 of cell area, so its spine is
-about 38% full, against the 24% planned.
+reached 64% utilization in it. The top is then 12 + 2 x 332 + 2 x 6 + 100 + 2
+= 790 um wide and 2 + 2 x 234 + 12 + 2 = 484 um tall, which is 382,360 um2
+(1.63:1). The top's netlist of run 003 (after the idle check came off the pin)
+has 84,860 cells with 12,849 um2 of cell area before the scan swap. With the
+three SRAMs' 3,393 um2 that fills (12,849 + 3,393) / (100 x 484) = 34% of the
+spine, against the 24% planned.
 
 Top outline
 -----------
 
-The top's width is the west channel, two banks, the spine and three 2 um gaps
-(bank to spine on each side, east bank to the die edge), so it comes to 12 + 308
-+ 2 + 100 + 2 + 308 + 2 = 734 um. The height is two banks, the middle channel
-and 2 um at the north and south edges, so it comes to 2 + 219 + 12 + 219 + 2 =
-454 um. The die is 333,236 um2 at 1.62:1. If the banks grow to 308 x 232 um, the
-top becomes 734 x 480 um (1.53:1).
+The top's width is the west channel, two banks, the spine, a 6 um gap between
+each bank and the spine (see the section Channels) and 2 um between the east bank
+and the die edge, so it comes to 12 + 308 + 6 + 100 + 6 + 308 + 2 = 742 um. The
+height is two banks, the middle channel and 2 um at the north and south edges,
+so it comes to 2 + 219 + 12 + 219 + 2 = 454 um. The die is 742 x 454 = 336,868
+um2 at 1.63:1. If the banks grow to 308 x 232 um, the top becomes 742 x 480 um
+(1.55:1).
 
 The spine is 100 x 454 = 45,400 um2. The top's 38,000 cells (about 15,000 flops
 at 0.36 um2 and 23,000 other cells at 0.095 um2, 7,600 um2) and its SRAMs
@@ -148,19 +152,40 @@ bank the same rule asks for about 120 um.
 Channels
 --------
 
-Three kinds of space separate the blocks:
+Four kinds of space separate the blocks from each other and from the die edges:
 
 - a 12 um channel along the west edge,
 - a 12 um channel between the two bank rows on each side of the spine,
-- 2 um gaps between every bank and the spine and between banks and the other
-  die edges.
+- a 6 um gap between each bank and the spine,
+- 2 um between the banks and the north, south and east die edges.
 
 The west pins cross to the spine through the middle channel on its west side.
 That channel carries their 369 wires on M2, M4 and M6, which have 333 + 250 +
 187 = 770 tracks in 12 um, so it is about 48% used. The west pins are centred on
-the middle channel's height, so the west channel carries only short runs. The
-2 um gaps carry no wiring. A bank's pins connect straight across the gap to the
-spine.
+the middle channel's height, so the west channel carries only short runs.
+
+A bank's wires turn north or south in its gap to reach the row of the spine cell
+they connect to. With 6.1 pins a micron along the bank's edge (see the section
+Pins) and turns of up to 20 um, about 120 wires pass any height of the gap. At
+40% of the 64.2 vertical tracks a micron, as in the spine, they need 120 / (0.4
+x 64.2) = 4.7 um, so the gap is 6 um. With 2 um gaps the turns were made among
+the bank's pins, which is where the top's global route overflowed (run 007).
+
+The gaps are plain channels, like the west channel and the middle channels, so
+the placer puts no cells in them. The spine's rows run on through each gap, and
+the keep-out stops 1.5 um short of the bank (its 1 um halo and 0.5 um more) to
+leave the rows' end caps in place. Without it the spine's cells filled the gaps
+at the spine's own density.
+
+The top's three SRAMs stand on the east side of the spine's middle, so the
+west middle channel's wires enter the spine beside no macro, and the east
+middle channel carries no wires. The two ``fakeram7_64x256`` arrays of the
+shadow stack are placed R0, 10 um inside the spine's east edge with their pins
+west, one above and one below the middle. The ``fakeregfile_128x64`` hits array
+is placed MY west of them, facing their pins across a 12 um channel. The east
+banks' pins that face the SRAMs (42 um of edge, 256 pins a bank) turn around
+them in the gap and the 10 um clearance. These 16 um hold 16 x 0.4 x 64.2 = 410
+wires at the same 40% of the vertical tracks.
 
 Pins
 ----
@@ -176,44 +201,48 @@ Pins
      - 1,224: mesh inputs 674, mesh outputs 546, the two clocks and the two
        resets
      - M5, M7
-     - spine's north end, 100 um
+     - spine's north end, 96 um
    * - south
      - 1,094: memory outputs 579, memory inputs 515
      - M5, M7
-     - spine's south end, 100 um
+     - spine's south end, 96 um
    * - west
      - 369: AXI4-Lite 114, ``test_mode``, ``scan_en``, ``test_clk``,
        ``scan_in`` 126, ``scan_out`` 126
      - M4, M6
      - west edge, centred on the middle channel
 
-At the north end 612 pins share each layer over 100 um, one pin in about 3.4
-tracks on M5 and 2.6 on M7. The M7 power straps stop short of the pin band at
-both ends of the spine. ``core_clk`` stands in the middle of the north pin band.
+The north and south pin bands start 2 um inside each edge of the spine, so
+they are 96 um wide. At the north end 612 pins share each layer, 6.4 a micron,
+which is one pin in about 3.3 tracks on M5 and 2.5 on M7. The M7 power straps
+stop short of the pin band at both ends of the spine. ``core_clk`` stands in
+the middle of the north pin band.
 
-Each bank has 1,356 pins, all on its spine edge on M4 and M6:
+Each bank has 1,374 pins, all on its spine edge on M4 and M6. They run from
+north to south in data-flow order, in the groups below, and stand evenly from
+4 to 230 um along the edge, alternating between M4 and M6. The places are
+measured from the bank's south edge.
 
-=============================================  =====
-group                                          pins
-=============================================  =====
-command and fill in, ``cmd_credit`` out        678
-out path, with ``out_ready``                   580
-policy                                         21
-occupancy                                      24
-BIST                                           8
-``ready``, ``busy``                            2
-ECC events and injection                       7
-clock, reset, test mode, scan enable, chains   36
-total                                          1,356
-=============================================  =====
+============  =====  ========================================================  ===============
+group         pins   contents                                                  place (um)
+============  =====  ========================================================  ===============
+sideband in   29     policy 21, ``occ_class`` 4, ``bist_start``, injection 3   230.0 to 225.4
+command       673    ``cmd_valid``, ``cmd_req``, ``cmd_wbe``, ``cmd_wdata``    225.2 to 114.6
+fill          4      ``fill_valid``, ``fill_id``                               114.4 to 114.0
+control       54     clock, reset, test mode, scan enable, 25 chains           113.8 to 105.1
+out           580    out path, with ``out_ready``                              104.9 to 9.6
+sideband out  34     ``cmd_credit``, occupancy 20, BIST 7, ``ready``,          9.4 to 4.0
+                     ``busy``, ECC events 4
+total         1,374
+============  =====  ========================================================  ===============
 
-Along 219 um, M4 has 4,562 tracks and M6 3,422. Placed at every second track,
-the command and fill pins take about 37 um and the out pins about 32 um. From
-north to south the pins run in data-flow order, with the sideband inputs first,
-then command, fill, clock, reset, test and scan, then the out path and last the
-sideband outputs. ``clk`` thus sits near the middle of the edge, facing the
-group clock mux in the spine. MY keeps the vertical order, so all four banks
-present the same pin order to the spine.
+The 1,374 pins are 226 / 1,373 = 0.165 um apart, 687 on each layer, so each
+layer has a pin every 0.33 um, one in 6.9 tracks on M4 and one in 5.1 on M6.
+When the pins were grouped in the middle of the edge they reached 18 a micron,
+more than the top could route away from the bank (run 007). ``clk`` stands at
+113.8 um, near the middle of the edge, facing the group clock mux in the spine.
+MY keeps the vertical order, so all four banks present the same pin order to
+the spine.
 
 Macro placement in the bank
 ---------------------------
@@ -272,7 +301,7 @@ bank has its own M5 and M6 grid, which also joins the macros' M4 supply rails,
 and brings its supply pins out on its M6 straps. A bank routes signals and
 supplies on M1 to M6 and leaves M7 and above to the top.
 
-At the top, supplies come from a bump array at 50 um pitch. Over 782 x 484 um
+At the top, supplies come from a bump array at 50 um pitch. Over 790 x 484 um
 that is 16 columns by 10 rows, 160 bumps, with VDD and VSS columns alternating.
 An M9 strap runs under each bump column on that column's rail, and M8 straps run
 east-west every 25 um, VDD and VSS in turn, joined to the M9 straps of their

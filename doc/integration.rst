@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-The slice is delivered as a hard block of 782 x 484 um that the chip
+The slice is delivered as a hard block of 790 x 484 um that the chip
 places 64 times on the server mesh. The mesh stop sits against its north edge,
 the memory-side agent against its south edge, and the register bus and the test
 pins arrive on the west edge. The port names, formats and rules are those of the
@@ -49,8 +49,9 @@ and right in front of every output pin. The budgets count from the mean clock
 arrival at the slice's port registers.
 
 The slice routes signals on M1 to M7. M8 and M9 carry its supplies from a bump
-array at 50 um pitch, VDD and VSS alternating column by column (14 x 9 bumps
-over the block).
+array at 50 um pitch, VDD and VSS alternating column by column. The first
+bump stands 25 um in from the south-west corner, so the block carries 16 x 10 =
+160 bumps.
 
 Clocks and resets
 -----------------
@@ -128,8 +129,10 @@ In test mode the tester must keep to the following rules. The clocking document
 - Every ``test_clk`` pulse while the sampled enable is low is a capture in all
   groups, and that includes the pulse that takes ``scan_en`` high again.
 - ``scan_in`` and ``scan_out`` of a chain are timed against the pulses of that
-  chain's group, with half a shift period (3.333 ns) on either side. Bank ``b``
-  owns chains ``16b`` to ``16b+15`` and the top owns chains 64 to 80.
+  chain's group, with half a shift period (3.333 ns) on either side. Chain ``n``
+  runs from bit ``n`` of ``scan_in`` to bit ``n`` of ``scan_out``. Bank ``b``
+  owns chains ``25b`` to ``25b+24`` and the top owns chains 100 to 125, 126 in
+  all.
 - A chain holds at most 1,000 flops. Where the kit's scan flop gives only an
   inverted output a chain inverts, and the shift data of each chain comes with
   the netlist.

@@ -109,6 +109,15 @@ tracks in the congestion estimate, and DRC counts the router's violations.
      -
      -
      -
+   * - 007, run B
+     - both
+     - global route (top timing from the clock tree)
+     - -116.8
+     - not read
+     - -179.4 (shift -776.9)
+     - 0 (top, full capacity)
+     - top not routed, bank 0
+     - not read
 
 The models, the bench and the netlist simulations are described with their
 figures in the verification plan. The records, one file each in this folder,
@@ -120,3 +129,4 @@ named by their number:
 - 004: Both levels in every mode at placement
 - 005: Mutant check, baseline and first draw
 - 006: Clock tree and routing
+- 007: Top routing, bank pin edges and spine gaps
