@@ -57,8 +57,8 @@ register of cycle 2), and every output except ``scan_out`` is registered.
      - a command: ``cmd_req``, ``cmd_wdata`` and ``cmd_wbe`` hold a mesh request
    * - ``cmd_req``
      - in
-     - 96
-     - mesh request, the request format of the interface document
+     - 75
+     - mesh request, bits 74:0 of the request format of the interface document (bits 95:75 are reserved, and the bank neither stores nor passes them)
    * - ``cmd_wdata``
      - in
      - 512

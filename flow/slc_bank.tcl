@@ -39,8 +39,8 @@ set macro_halo 1.0
 # Pins, in data-flow order from north to south, spread evenly over the whole
 # spine edge and alternating between M4 and M6. Grouped in the middle of the
 # edge they reached 18 a micron, which the top could not fan out. Spread, the
-# 1,374 pins stand one every 0.165 um, so each layer has a pin in every 6.9
-# M4 or 5.1 M6 tracks.
+# 1,353 pins stand one every 0.167 um, so each layer has a pin in every 7.0
+# M4 or 5.2 M6 tracks.
 set pin_groups {
     sideband_in  {policy_* occ_class* bist_start inject_*}
     command      {cmd_valid cmd_req* cmd_wbe* cmd_wdata*}
@@ -70,7 +70,8 @@ set upper_layer_resistance {}
 
 # placement
 set place_density 0.62
-set max_wire_length 180
+# one 180 um wire slewed to 326 ps at a buffer input, against 320 ps
+set max_wire_length 150
 # The macro channels stay open: a density cap there kept every cell out and
 # crowded the band between the sub-banks.
 set channel_max_density 0
@@ -93,18 +94,23 @@ set port_buffer BUFx8_ASAP7_75t_R
 # scan enable tree: pins per leaf buffer, buffers per branch, and their cells
 set scan_enable_tree {24 8 BUFx4f_ASAP7_75t_R BUFx8_ASAP7_75t_R}
 
-# clock tree: skew bound in ps; SRAM clock pins join the register tree
-set clock_tree_options {-max_skew 30}
+# clock tree: skew bound in ps, and the slew at register clock pins in ps at
+# the slow corner (the specification's 60 ps holds at typical, about 1.3 times
+# faster); SRAM clock pins join the register tree
+set clock_tree_options {-max_skew 30 -max_sink_slew 70}
 set sram_masters {^fake(ram|regfile)}
 # clocks whose tree is brought to the mean arrival of a reference clock's,
 # with the root cell of the tree, and the cell and its delay in ps
 set balanced_clocks {}
+# no hardened block below this level
+set block_balance {}
 set balance_cell BUFx4_ASAP7_75t_R
 set balance_step 20
 # registers clocked from the net of a clock gate's clock pin after the tree
 set early_clock_registers {}
-# gates fed from out_ready, and the buffers that delay their clock
-set delayed_gates {u_out.g_part*.u_gate.u_cell 3}
+# no gate is clocked late: out_ready's budget leaves its gates the time (a
+# delayed gate put the out register's port flops 150 ps after the mean)
+set delayed_gates {}
 set gate_delay_cell BUFx2_ASAP7_75t_R
 # Chains are ordered by clock leaf and its parent after the tree. Deeper
 # ordering cut shift hold further, but its longer scan wires lengthened

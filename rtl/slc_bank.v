@@ -19,7 +19,7 @@ module slc_bank #(
     output wire [24:0]  scan_out,
 
     input  wire         cmd_valid,
-    input  wire [95:0]  cmd_req,
+    input  wire [74:0]  cmd_req,
     input  wire [511:0] cmd_wdata,
     input  wire [63:0]  cmd_wbe,
     input  wire         fill_valid,

@@ -14,7 +14,7 @@ module slc_bank_intake #(
     input  wire            rst_n,
 
     input  wire            cmd_valid,
-    input  wire [95:0]     cmd_req,
+    input  wire [74:0]     cmd_req,
     input  wire [511:0]    cmd_wdata,
     input  wire [63:0]     cmd_wbe,
     input  wire            fill_valid,
@@ -34,7 +34,8 @@ module slc_bank_intake #(
     output wire            busy
 );
 
-    // Request bits 95:75 are reserved and are neither stored nor passed on.
+    // The pins carry request bits 74:0; bits 95:75 of the request format are
+    // reserved, and the sub-banks get them as zeros.
     localparam STORED = 75;
 
     // Edge registers

@@ -27,7 +27,7 @@ module slc_ingress (
 
     input  wire [3:0]    bank_cmd_credit,
     output wire [3:0]    bank_cmd_valid,
-    output wire [383:0]  bank_cmd_req,
+    output wire [299:0]  bank_cmd_req,
     output wire [2047:0] bank_cmd_wdata,
     output wire [255:0]  bank_cmd_wbe,
     output wire [3:0]    bank_fill_valid,
@@ -244,7 +244,7 @@ module slc_ingress (
     generate
         for (g = 0; g < 4; g = g + 1) begin : gen_bank_pins
             assign bank_cmd_valid[g]              = dispatch_cmd_valid[g];
-            assign bank_cmd_req[96*g+95:96*g]     = {{(96-REQ_BITS){1'b0}}, dispatch_req[g]};
+            assign bank_cmd_req[75*g+74:75*g]     = dispatch_req[g];
             assign bank_cmd_wdata[512*g+511:512*g] = dispatch_wdata[g];
             assign bank_cmd_wbe[64*g+63:64*g]     = dispatch_wbe[g];
             assign bank_fill_valid[g]             = dispatch_fill_valid[g];

@@ -129,7 +129,7 @@ module slc_slice (
 
     // Bank pins
     wire [3:0]    cmd_valid;
-    wire [383:0]  cmd_req;
+    wire [299:0]  cmd_req;
     wire [2047:0] cmd_wdata;
     wire [255:0]  cmd_wbe;
     wire [3:0]    fill_valid;
@@ -316,7 +316,7 @@ module slc_slice (
         .scan_in         (scan_in[24:0]),
         .scan_out        (scan_out[24:0]),
         .cmd_valid       (cmd_valid[0]),
-        .cmd_req         (cmd_req[95:0]),
+        .cmd_req         (cmd_req[74:0]),
         .cmd_wdata       (cmd_wdata[511:0]),
         .cmd_wbe         (cmd_wbe[63:0]),
         .fill_valid      (fill_valid[0]),
@@ -355,7 +355,7 @@ module slc_slice (
         .scan_in         (scan_in[49:25]),
         .scan_out        (scan_out[49:25]),
         .cmd_valid       (cmd_valid[1]),
-        .cmd_req         (cmd_req[191:96]),
+        .cmd_req         (cmd_req[149:75]),
         .cmd_wdata       (cmd_wdata[1023:512]),
         .cmd_wbe         (cmd_wbe[127:64]),
         .fill_valid      (fill_valid[1]),
@@ -394,7 +394,7 @@ module slc_slice (
         .scan_in         (scan_in[74:50]),
         .scan_out        (scan_out[74:50]),
         .cmd_valid       (cmd_valid[2]),
-        .cmd_req         (cmd_req[287:192]),
+        .cmd_req         (cmd_req[224:150]),
         .cmd_wdata       (cmd_wdata[1535:1024]),
         .cmd_wbe         (cmd_wbe[191:128]),
         .fill_valid      (fill_valid[2]),
@@ -433,7 +433,7 @@ module slc_slice (
         .scan_in         (scan_in[99:75]),
         .scan_out        (scan_out[99:75]),
         .cmd_valid       (cmd_valid[3]),
-        .cmd_req         (cmd_req[383:288]),
+        .cmd_req         (cmd_req[299:225]),
         .cmd_wdata       (cmd_wdata[2047:1536]),
         .cmd_wbe         (cmd_wbe[255:192]),
         .fill_valid      (fill_valid[3]),

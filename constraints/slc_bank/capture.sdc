@@ -16,10 +16,16 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival test_clk]
 
 # spine interface at the test clock, same share of the period as in func
-set spine_inputs [get_ports {rst_n cmd_valid cmd_req* cmd_wdata* cmd_wbe* fill_* out_ready policy_* occ_class* bist_start inject_*}]
+set spine_inputs [get_ports {rst_n cmd_valid cmd_req* cmd_wdata* cmd_wbe* fill_* policy_* occ_class* bist_start inject_*}]
 set spine_outputs [get_ports {cmd_credit out_valid out_kind* out_hdr* out_data* occ_count* bist_done bist_fail* ready busy ecc_*}]
 set_input_delay {*}$outside -max 666 $spine_inputs
 set_input_delay {*}$outside -min 0 $spine_inputs
+# out_ready leaves a register of the top's egress skid buffer and crosses
+# only the spine, so the top needs 370 ps of it (the share of func); the bank keeps the rest for
+# the out register's clock gate enables, whose gates sit near the root of the
+# bank's tree, ahead of the registers from which the budget counts
+set_input_delay {*}$outside -max 370 [get_ports out_ready]
+set_input_delay {*}$outside -min 0 [get_ports out_ready]
 set_output_delay {*}$outside -max 666 $spine_outputs
 set_output_delay {*}$outside -min 0 $spine_outputs
 
