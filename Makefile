@@ -13,6 +13,7 @@ include flow/kit.mk
 include tools/tools.mk
 include tools/sim.mk
 -include formal/model.mk
+include formal/proof.mk
 .DEFAULT_GOAL := all
 
 # fixed thread count, so that runs repeat exactly
@@ -47,7 +48,8 @@ route: route-bank route-top
 route-bank: $(BUILD)/$(BANK)/6_final.gds
 route-top: $(BUILD)/$(TOP)/6_final.gds
 CORNERS := slow typical fast
-VIEWS := $(BUILD)/$(BANK)/$(BANK).lef $(foreach corner,$(CORNERS),$(BUILD)/$(BANK)/$(BANK)_$(corner).lib)
+VIEWS := $(BUILD)/$(BANK)/$(BANK).lef $(foreach corner,$(CORNERS),$(BUILD)/$(BANK)/$(BANK)_$(corner).lib) \
+    $(foreach corner,$(CORNERS),$(BUILD)/$(BANK)/$(BANK)_$(corner).mean)
 views-bank: $(VIEWS)
 
 # $(call stamp,FILE,INPUT FILES,WORDS): hashes of the inputs and the words
@@ -77,16 +79,19 @@ BLOCK_LIBS_$(BANK) :=
 FAST_BLOCK_LIBS_$(BANK) :=
 BLOCK_GDS_$(BANK) :=
 BLACKBOX_$(BANK) :=
+BLOCK_MEANS_$(BANK) :=
 BLOCK_LEFS_$(TOP) := $(BUILD)/$(BANK)/$(BANK).lef
 BLOCK_LIBS_$(TOP) := $(BUILD)/$(BANK)/$(BANK)_slow.lib
 FAST_BLOCK_LIBS_$(TOP) := $(BUILD)/$(BANK)/$(BANK)_fast.lib
 BLOCK_GDS_$(TOP) := $(BUILD)/$(BANK)/6_final.gds
 BLACKBOX_$(TOP) := $(BANK)
+# the bank's mean register clock arrival at the slow corner, for the top's tree
+BLOCK_MEANS_$(TOP) := $(BUILD)/$(BANK)/$(BANK)_slow.mean
 
 level_env = DESIGN=$(1) BUILD_DIR=$(BUILD)/$(1) SETTINGS=flow/$(1).tcl THREADS=$(THREADS) \
     SDC=$(firstword $(SDC_$(1))) SIGNOFF_SDC_DIR=/opt/signoff MODES="$(MODES)" \
     BLOCK_LEFS="$(BLOCK_LEFS_$(1))" BLOCK_LIBS="$(BLOCK_LIBS_$(1))" \
-    FAST_BLOCK_LIBS="$(FAST_BLOCK_LIBS_$(1))" BLACKBOX="$(BLACKBOX_$(1))"
+    FAST_BLOCK_LIBS="$(FAST_BLOCK_LIBS_$(1))" BLACKBOX="$(BLACKBOX_$(1))" BLOCK_MEANS="$(BLOCK_MEANS_$(1))"
 
 # synthesis
 define synthesis_rules
@@ -104,9 +109,9 @@ endef
 
 # one layout stage: $(call stage_rules,LEVEL,STAGE,PREVIOUS CHECKPOINT)
 define stage_rules
-$(BUILD)/$(1)/$(2).stamp: $(3) $(BLOCK_LEFS_$(1)) $(BLOCK_LIBS_$(1)) $(FAST_BLOCK_LIBS_$(1)) FORCE
+$(BUILD)/$(1)/$(2).stamp: $(3) $(BLOCK_LEFS_$(1)) $(BLOCK_LIBS_$(1)) $(FAST_BLOCK_LIBS_$(1)) $(BLOCK_MEANS_$(1)) FORCE
 	$$(call stamp,$$@,flow/$(2).tcl flow/load.tcl flow/scan.tcl flow/scan_enable.tcl flow/$(1).tcl $(3) $(SDC_$(1)) \
-	    $(BLOCK_LEFS_$(1)) $(BLOCK_LIBS_$(1)) $(FAST_BLOCK_LIBS_$(1)),$(LAYOUT_WORDS))
+	    $(BLOCK_LEFS_$(1)) $(BLOCK_LIBS_$(1)) $(FAST_BLOCK_LIBS_$(1)) $(BLOCK_MEANS_$(1)),$(LAYOUT_WORDS))
 
 $(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/$(2).stamp
 	@if $$(call built_from,$$<,$$@); then touch $$@; exit 0; fi; \
@@ -236,3 +241,5 @@ FORCE:
 # own checks of the finished levels; included last, since their rules name the
 # levels and folders set above
 include scripts/checks.mk
+include scripts/flow_gate.mk
+include scripts/ir.mk
