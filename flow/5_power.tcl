@@ -47,16 +47,23 @@ pdngen
 check_power_grid -net VDD
 check_power_grid -net VSS
 
-# Bump sites for the grid's feed points, each with the net of the M9 strap
-# under it
+# Bump sites for the grid's feed points: each column stands on an M9 strap,
+# and each of its bumps where an M8 strap of the same net crosses it, so that
+# the current goes down without first running along M9 to the next via
 if {[info exists bump_pitch]} {
     set block [ord::get_db_block]
-    set straps {}
+    set straps {M8 {} M9 {}}
     foreach net_name {VDD VSS} {
         foreach swire [[$block findNet $net_name] getSWires] {
             foreach box [$swire getWires] {
-                if {[$box getTechLayer] ne "NULL" && [[$box getTechLayer] getName] eq "M9"} {
-                    lappend straps [list $net_name [microns [$box xMin]] [microns [$box xMax]]]
+                set layer [$box getTechLayer]
+                if {$layer eq "NULL" || [$layer getName] ni {M8 M9}} {
+                    continue
+                }
+                if {[$layer getName] eq "M9"} {
+                    dict lappend straps M9 [list $net_name [microns [$box xMin]] [microns [$box xMax]]]
+                } else {
+                    dict lappend straps M8 [list $net_name [expr {([microns [$box yMin]] + [microns [$box yMax]]) / 2}]]
                 }
             }
         }
@@ -66,7 +73,7 @@ if {[info exists bump_pitch]} {
     set die [$block getDieArea]
     for {set x $bump_origin} {$x < [microns [$die xMax]]} {set x [expr {$x + $bump_pitch}]} {
         set net ""
-        foreach strap $straps {
+        foreach strap [dict get $straps M9] {
             lassign $strap strap_net low high
             if {$x >= $low && $x <= $high} {
                 set net $strap_net
@@ -75,7 +82,14 @@ if {[info exists bump_pitch]} {
         if {$net eq ""} {
             continue
         }
-        for {set y $bump_origin} {$y < [microns [$die yMax]]} {set y [expr {$y + $bump_pitch}]} {
+        set rows {}
+        foreach strap [dict get $straps M8] {
+            lassign $strap strap_net y
+            if {$strap_net eq $net && $y ni $rows} {
+                lappend rows $y
+            }
+        }
+        foreach y [lsort -real $rows] {
             puts $sites "$net M9 $x $y"
         }
     }

@@ -35,6 +35,11 @@ puts "clock tree: [expr {[llength $sram_clocks] / 2}] SRAM clock pins held back"
 
 clock_tree_synthesis {*}$clock_tree_options
 
+# clock wires that the tree builder left long, as from a far port
+if {[info exists clock_wire_limit]} {
+    repair_clock_nets -max_wire_length $clock_wire_limit
+}
+
 # The tree builder balances the test clock generator's own registers against
 # the registers behind its gates, which left them about 800 ps after the
 # gates. They go back onto the gates' clock net: the scan enable then
@@ -54,7 +59,8 @@ foreach {pattern gate} $early_clock_registers {
     puts "clock tree: $moved registers of $pattern on [$net getName], [remove_idle_buffers] idle tree buffers removed"
 }
 
-# Walks up through the tree's buffers to the net that the tree was built on
+# Walks up through the tree's buffers and inverters to the net that the tree
+# was built on
 proc tree_root {net} {
     for {set depth 0} {$depth < 64} {incr depth} {
         set driver ""
@@ -63,7 +69,7 @@ proc tree_root {net} {
                 set driver [$iterm getInst]
             }
         }
-        if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+        if {$driver eq "" || ![regexp {^(BUF|INV|CKINV)} [[$driver getMaster] getName]]} {
             return $net
         }
         set net [[$driver findITerm A] getNet]
@@ -121,18 +127,15 @@ foreach {iterm net_name} $sram_clocks {
     puts [format "clock tree: %s on %s, %.1f um from its driver" \
         [[$iterm getInst] getName] [$nearest getName] [microns $best]]
 }
-# Clocks timed as synchronous get their own trees, which end far apart (the
-# top's AXI tree about 500 ps ahead of its core tree). Buffers at the root of
-# each such tree bring its mean register arrival to that of its reference
-# clock, one at a time while that narrows the gap.
-set ::clock_tree_built 1
-foreach {clock reference root_cell} $balanced_clocks {
-    set target [mean_clock_arrival $reference]
+# Buffers at the root of a tree bring its registers' mean arrival up to a
+# target in ps, one at a time while that narrows the gap. Returns the count.
+proc pad_tree_root {clock root_cell target} {
+    set block [ord::get_db_block]
     set root [[[$block findInst $root_cell] findITerm Y] getNet]
     set added 0
     while {$added < 100} {
         set gap [expr {$target - [mean_clock_arrival $clock]}]
-        if {$gap < $balance_step / 2} {
+        if {$gap < $::balance_step / 2} {
             break
         }
         set loads {}
@@ -141,8 +144,9 @@ foreach {clock reference root_cell} $balanced_clocks {
                 lappend loads $iterm
             }
         }
-        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $balance_cell] ${clock}_balance_$added]
-        set net [odb::dbNet_create $block ${clock}_balance_${added}_net]
+        set name ${clock}_balance_[llength [$block getInsts]]
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::balance_cell] $name]
+        set net [odb::dbNet_create $block ${name}_net]
         $net setSigType CLOCK
         foreach iterm $loads {
             $iterm disconnect
@@ -157,6 +161,80 @@ foreach {clock reference root_cell} $balanced_clocks {
         incr added
         estimate_parasitics -placement
     }
+    return $added
+}
+
+# Mean clock arrival in ps at a pin, midway between its early and late edge
+proc pin_clock_arrival {pin_name clock} {
+    set text ""
+    with_output_to_variable text [list report_arrival -digits 6 [get_pins $pin_name]]
+    set head "($clock ^) r "
+    set at [string first $head $text]
+    if {$at < 0 || [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] != 2} {
+        error "no arrival of $clock at $pin_name"
+    }
+    return [expr {($early + $late) / 2}]
+}
+
+# Buffers in front of one pin until its arrival reaches a target in ps
+proc pad_pin {pin_name clock target} {
+    set block [ord::get_db_block]
+    lassign [split $pin_name /] inst_name term_name
+    set inst [$block findInst $inst_name]
+    set iterm [$inst findITerm $term_name]
+    set added 0
+    while {$added < 100 && $target - [pin_clock_arrival $pin_name $clock] >= $::balance_step / 2} {
+        set name ${clock}_balance_[llength [$block getInsts]]
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::balance_cell] $name]
+        set net [odb::dbNet_create $block ${name}_net]
+        $net setSigType CLOCK
+        [$buffer findITerm A] connect [$iterm getNet]
+        [$buffer findITerm Y] connect $net
+        $iterm disconnect
+        $iterm connect $net
+        set box [$iterm getBBox]
+        $buffer setLocation [$box xMin] [$box yMin]
+        $buffer setPlacementStatus PLACED
+        $buffer setDoNotTouch 1
+        incr added
+        estimate_parasitics -placement
+    }
+    return $added
+}
+
+set ::clock_tree_built 1
+
+# Hardened blocks: the tree was built to their clock pins as to any register,
+# with the blocks' insertion delays ignored. A block's registers then stand at
+# its clock pin's arrival plus its own mean latency, which comes with its
+# timing views. The later of the top's registers and each block's registers
+# sets the target; the top's tree root, and each block's clock pin, get
+# buffers up to it.
+foreach {clock root_cell pins} $block_balance {
+    set latency [string trim [read [open $::env(BLOCK_MEANS)]]]
+    set target [mean_clock_arrival $clock]
+    foreach pin $pins {
+        set target [expr {max($target, [pin_clock_arrival $pin $clock] + $latency)}]
+    }
+    set before [mean_clock_arrival $clock]
+    set added [pad_tree_root $clock $root_cell $target]
+    puts [format "clock tree: %s %d buffers behind %s, mean arrival %.1f ps (%.1f before) against %.1f ps" \
+        $clock $added $root_cell [mean_clock_arrival $clock] $before $target]
+    foreach pin $pins {
+        set before [pin_clock_arrival $pin $clock]
+        set added [pad_pin $pin $clock [expr {$target - $latency}]]
+        puts [format "clock tree: %s %d buffers in front of %s, registers at %.1f ps (%.1f before; pin plus %.1f ps inside)" \
+            $clock $added $pin [expr {[pin_clock_arrival $pin $clock] + $latency}] [expr {$before + $latency}] $latency]
+    }
+}
+
+# Clocks timed as synchronous get their own trees, which end far apart (the
+# top's AXI tree about 500 ps ahead of its core tree). Buffers at the root of
+# each such tree bring its mean register arrival to that of its reference
+# clock.
+foreach {clock reference root_cell} $balanced_clocks {
+    set target [mean_clock_arrival $reference]
+    set added [pad_tree_root $clock $root_cell $target]
     puts [format "clock tree: %s %d buffers behind %s, mean arrival %.1f ps against %.1f ps of %s" \
         $clock $added $root_cell [mean_clock_arrival $clock] $target $reference]
 }
@@ -203,6 +281,154 @@ set ::clock_tree_built 1
 load_modes
 estimate_parasitics -placement
 report_scenes
+
+# Scan enable branches. The enable's register is clocked early, so its paths
+# need hold delay that the registers' setup can spare but the blocks' can't,
+# and the repair can only pad the shared root. Each block pin and the
+# registers' tree get a buffer of their own on the root, and delay goes in
+# front of each of these until hold is met, as far as setup allows.
+proc enable_slack {through side} {
+    set worst ""
+    foreach scene [get_scenes *] {
+        foreach path [find_timing_paths -through [get_pins $through] -scenes $scene -path_delay $side -group_path_count 1] {
+            set slack [get_property $path slack]
+            if {$worst eq "" || $slack < $worst} {
+                set worst $slack
+            }
+        }
+    }
+    return $worst
+}
+
+# Moves a pin to another net, through the marks that hold the scan enable
+# tree against the repairs
+proc move_pin {iterm net} {
+    set inst [$iterm getInst]
+    set held [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    if {[$iterm getNet] ne "NULL"} {
+        [$iterm getNet] setDoNotTouch 0
+        $iterm disconnect
+    }
+    $iterm connect $net
+    $inst setDoNotTouch $held
+}
+
+proc enable_branch {root name loads location} {
+    set block [ord::get_db_block]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::scan_enable_branch_cell] $name]
+    set net [odb::dbNet_create $block ${name}_net]
+    foreach iterm $loads {
+        move_pin $iterm $net
+    }
+    $root setDoNotTouch 0
+    [$buffer findITerm A] connect $root
+    [$buffer findITerm Y] connect $net
+    $buffer setLocation {*}$location
+    $buffer setPlacementStatus PLACED
+    $buffer setDoNotTouch 1
+    return $buffer
+}
+
+# Buffers left driving nothing after the branches moved, held or not
+proc remove_idle_enable_buffers {} {
+    set block [ord::get_db_block]
+    set removed 0
+    set again 1
+    while {$again} {
+        set again 0
+        foreach inst [$block getInsts] {
+            if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+                continue
+            }
+            set out [[$inst findITerm Y] getNet]
+            if {$out ne "NULL" && [llength [$out getITerms]] == 1 && [llength [$out getBTerms]] == 0} {
+                $inst setDoNotTouch 0
+                $out setDoNotTouch 0
+                set in [[$inst findITerm A] getNet]
+                if {$in ne "NULL"} {
+                    $in setDoNotTouch 0
+                }
+                odb::dbInst_destroy $inst
+                odb::dbNet_destroy $out
+                incr removed
+                set again 1
+            }
+        }
+    }
+    return $removed
+}
+
+proc pad_enable_branch {buffer} {
+    set block [ord::get_db_block]
+    set input [$buffer findITerm A]
+    set through [$buffer getName]/Y
+    set added 0
+    while {$added < 60} {
+        set hold [enable_slack $through min]
+        if {$hold eq "" || $hold >= $::hold_margin} {
+            break
+        }
+        set name [$buffer getName]_delay_$added
+        set delay [odb::dbInst_create $block [[ord::get_db] findMaster $::balance_cell] $name]
+        set net [odb::dbNet_create $block ${name}_net]
+        [$delay findITerm A] connect [$input getNet]
+        [$delay findITerm Y] connect $net
+        move_pin $input $net
+        $delay setLocation {*}[$buffer getLocation]
+        $delay setPlacementStatus PLACED
+        $delay setDoNotTouch 1
+        estimate_parasitics -placement
+        set setup [enable_slack $through max]
+        if {$setup ne "" && $setup < $::hold_margin} {
+            # setup can't spare it: take the last one out again
+            set previous [[$delay findITerm A] getNet]
+            move_pin $input $previous
+            $delay setDoNotTouch 0
+            odb::dbInst_destroy $delay
+            odb::dbNet_destroy $net
+            estimate_parasitics -placement
+            break
+        }
+        incr added
+    }
+    puts [format "scan enable: %d delay cells in front of %s, hold %.1f ps, setup %.1f ps" \
+        $added [$buffer getName] [enable_slack $through min] [enable_slack $through max]]
+}
+
+if {[info exists scan_enable_root_buffer]} {
+    set root [[[$block findInst $scan_enable_root_buffer] findITerm A] getNet]
+    set branches {}
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} {
+            continue
+        }
+        set pin [$inst findITerm $scan_enable_block_pin]
+        if {$pin eq "NULL" || [$pin getNet] eq "NULL"} {
+            continue
+        }
+        set box [$pin getBBox]
+        lappend branches [enable_branch $root scan_enable_[$inst getName] [list $pin] [list [$box xMin] [$box yMin]]]
+    }
+    # the registers' tree: its highest buffers, wherever the repair hung them
+    set tops {}
+    foreach inst [$block getInsts] {
+        if {![regexp {^scan_enable_l(\d+)_\d+$} [$inst getName] -> level]} {
+            continue
+        }
+        dict lappend tops $level [$inst findITerm A]
+    }
+    set highest [lindex [lsort -integer [dict keys $tops]] end]
+    lappend branches [enable_branch $root scan_enable_registers [dict get $tops $highest] \
+        [[$block findInst $scan_enable_root_buffer] getLocation]]
+    puts "scan enable: [llength $branches] branches on [$root getName], [remove_idle_enable_buffers] idle buffers removed"
+    estimate_parasitics -placement
+    foreach buffer $branches {
+        pad_enable_branch $buffer
+    }
+    detailed_placement
+    estimate_parasitics -placement
+}
 
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin

@@ -18,3 +18,9 @@ set_extraction_rules_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 report_clock_latency -digits 1
 write_timing_model -library_name ${design}_$corner $build/${design}_$corner.lib
+
+# the mean clock arrival at the bank's registers at this corner, in ps, to
+# which the top brings its own registers
+set mean [open $build/${design}_$corner.mean w]
+puts $mean [format %.1f [mean_clock_arrival core_clk]]
+close $mean

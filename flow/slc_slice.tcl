@@ -135,12 +135,27 @@ set port_buffer BUFx8_ASAP7_75t_R
 
 # scan enable tree: pins per leaf buffer, buffers per branch, and their cells
 set scan_enable_tree {24 8 BUFx4f_ASAP7_75t_R BUFx8_ASAP7_75t_R}
+# After the clock tree, each bank's enable pin and the registers' tree hang
+# on the root in branches of their own, each delayed for hold (runs, record
+# 008). The buffer named here drives the gates' enables from the root.
+set scan_enable_root_buffer scan_enable_early_0
+set scan_enable_block_pin scan_en
+set scan_enable_branch_cell BUFx8_ASAP7_75t_R
 
 # clock tree: skew bound in ps; SRAM clock pins join the register tree
-set clock_tree_options {-max_skew 40}
+set clock_tree_options {-max_skew 40 -max_sink_slew 70 -no_insertion_delay}
+# test_clk crosses 350 um from its west pin to the generator in the spine,
+# and the tree builder left that wire whole (621 ps slew at its buffer)
+set clock_wire_limit 100
 set sram_masters {^fake(ram|regfile)}
 # clocks whose tree is brought to the mean arrival of a reference clock's,
 # with the root cell of the tree, and the cell and its delay in ps
+# The tree is built to the banks' clock pins as to registers; the core tree's
+# root is then padded to the mean arrival at the banks' registers, the clock
+# pins' arrival plus the bank's own mean latency (from the bank's views).
+# Balanced to the banks' largest insertion delay instead, the top's registers
+# ended about 300 ps after the banks' registers (runs, record 008).
+set block_balance {core_clk u_clock_mux_core.u_cell {u_bank0/clk u_bank1/clk u_bank2/clk u_bank3/clk}}
 set balanced_clocks {axi_clk core_clk u_clock_mux_axi.u_cell}
 set balance_cell BUFx4_ASAP7_75t_R
 set balance_step 20

@@ -77,3 +77,19 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are swapped in and stitched by location after placement"
+
+# Inputs that the interface defines but the slice does not read
+[[allow]]
+what = "unread_input"
+names = ["mesh_req[75]", "mesh_req[76]", "mesh_req[77]", "mesh_req[78]", "mesh_req[79]", "mesh_req[80]", "mesh_req[81]", "mesh_req[82]", "mesh_req[83]", "mesh_req[84]", "mesh_req[85]", "mesh_req[86]", "mesh_req[87]", "mesh_req[88]", "mesh_req[89]", "mesh_req[90]", "mesh_req[91]", "mesh_req[92]", "mesh_req[93]", "mesh_req[94]", "mesh_req[95]"]
+reason = "bits 95:75 of the mesh request are reserved and ignored (interface, mesh request format)"
+
+[[allow]]
+what = "unread_input"
+names = ["axi_awaddr[0]", "axi_awaddr[1]", "axi_araddr[0]", "axi_araddr[1]"]
+reason = "the register port ignores address bits 1:0, since every register is a whole 32-bit word (interface, register port)"
+
+[[allow]]
+what = "unread_input"
+names = ["axi_wdata[19]", "axi_wdata[20]", "axi_wdata[21]", "axi_wdata[22]", "axi_wdata[23]", "axi_wdata[24]", "axi_wdata[25]", "axi_wdata[26]", "axi_wdata[27]", "axi_wdata[28]", "axi_wdata[29]", "axi_wdata[30]", "axi_wdata[31]", "axi_wstrb[3]"]
+reason = "no writable register field lies above bit 18 (the highest is POLICY GAIN, bits 18:16), so write data bits 31:19 and the strobe of byte 3 reach nothing (interface, registers)"

@@ -27,15 +27,14 @@ set_output_delay {*}$outside -min 0 $functional_outputs
 set_max_delay 1333.3 -ignore_clock_latency -from [get_ports {core_rst_n axi_rst_n}]
 set_false_path -hold -from [get_ports {core_rst_n axi_rst_n}]
 
-# scan ports: timed only in shift, since the sampled scan enable holds every
-# flop on its functional input here; they get a budget all the same
+# Scan ports: no register takes a scan input in this mode. The generator
+# holds the sampled scan enable low while test_mode is low (proved by
+# formal/scan_enable.ys), and capture holds scan_en low at the pin. The banks'
+# views keep their scan arcs, so the ports keep a budget and their hold
+# checks, and their paths have no setup check.
 set_input_delay {*}$outside -max 666 [get_ports scan_in*]
 set_input_delay {*}$outside -min 0 [get_ports scan_in*]
 set_output_delay {*}$outside -max 666 [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]
-# The banks' timing view carries their scan arcs in every mode, but here the
-# sampled scan enable holds every bank flop on its functional input, so the
-# chains into and out of the banks carry no data in this mode.
-set_false_path -from [get_ports scan_in*]
-# as above, for the chain outputs
-set_false_path -to [get_ports scan_out*]
+set_false_path -setup -from [get_ports scan_in*]
+set_false_path -setup -to [get_ports scan_out*]
