@@ -2,8 +2,15 @@
 
 BUILD ?= build
 NETLIST_SIM_DIR ?= $(BUILD)/netlist
-BANK_NETLIST ?= $(BUILD)/slc_bank/8_detail_place.v
-TOP_NETLIST ?= $(BUILD)/slc_slice/8_detail_place.v
+# The final netlists of both levels, less their filler cells, which have no
+# function and make up most of the instances.
+BANK_NETLIST ?= $(NETLIST_SIM_DIR)/slc_bank_final.v
+TOP_NETLIST ?= $(NETLIST_SIM_DIR)/slc_slice_final.v
+
+$(NETLIST_SIM_DIR)/%_final.v: $(BUILD)/%/6_final.v
+	@mkdir -p $(@D)
+	grep -v -E '^ *FILLER(xp5)?_ASAP7_75t_[A-Z]+ [A-Za-z0-9_]+ \(\);$$' $< > $@
+
 SIM_SEED ?= 1
 
 # The longest chain the specification allows, plus 100 frames to compare.
