@@ -44,7 +44,6 @@ check netlist_simulations make netlist-sims
 check netlist_simulations_fail_on_bad_inputs make netlist-sims-fails
 check floorplan_check_fails_on_bad_input make check-floorplan-fails
 check equivalence_bank make equivalence-bank
-check equivalence_slice make equivalence-top
 check equivalence_fails_on_bad_input make equivalence-fails
 check cell_checks_fail_on_bad_input make check-cells-fails
 

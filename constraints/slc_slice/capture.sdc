@@ -24,6 +24,9 @@ set_output_delay {*}$outside -max 666 $functional_outputs
 set_output_delay {*}$outside -min 0 $functional_outputs
 
 # resets are asynchronous and enter two-flop synchronizers
+# an input delay of half a period gives each bound its start at the pin
+set_input_delay -clock test_clk -max 666 [get_ports {core_rst_n axi_rst_n}]
+set_input_delay -clock test_clk -min 0 [get_ports {core_rst_n axi_rst_n}]
 set_max_delay 1333.3 -ignore_clock_latency -from [get_ports {core_rst_n axi_rst_n}]
 set_false_path -hold -from [get_ports {core_rst_n axi_rst_n}]
 

@@ -49,6 +49,11 @@ set_output_delay {*}$axi_outside -min 0 $axi_outputs
 
 # resets are asynchronous and enter two-flop synchronizers, so they are
 # bounded to one period of their domain and have no hold check
+# an input delay of half a period gives each bound its start at the pin
+set_input_delay -clock core_clk -max 450 [get_ports core_rst_n]
+set_input_delay -clock core_clk -min 0 [get_ports core_rst_n]
+set_input_delay -clock axi_clk -max 900 [get_ports axi_rst_n]
+set_input_delay -clock axi_clk -min 0 [get_ports axi_rst_n]
 set_max_delay 900.9 -ignore_clock_latency -from [get_ports core_rst_n]
 set_false_path -hold -from [get_ports core_rst_n]
 set_max_delay 1801.8 -ignore_clock_latency -from [get_ports axi_rst_n]

@@ -68,5 +68,8 @@ set_output_delay {*}$top_outside -max 3333 $functional_outputs
 set_output_delay {*}$top_outside -min 0 $functional_outputs
 
 # resets are asynchronous and enter two-flop synchronizers on the top's group clock
+# an input delay of half the shift period gives each bound its start at the pin
+set_input_delay -clock test_clk -max 3333 [get_ports {core_rst_n axi_rst_n}]
+set_input_delay -clock test_clk -min 0 [get_ports {core_rst_n axi_rst_n}]
 set_max_delay 6666.7 -ignore_clock_latency -from [get_ports {core_rst_n axi_rst_n}]
 set_false_path -hold -from [get_ports {core_rst_n axi_rst_n}]
