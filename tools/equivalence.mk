@@ -11,7 +11,7 @@ EQ_NETLIST_$(TOP) ?= $(BUILD)/$(TOP)/6_final.v
 EQ_CLOCKS_$(BANK) := clk
 EQ_CLOCKS_$(TOP) := core_clk axi_clk test_clk
 EQ_CONSTANTS_$(BANK) ?= scan_en: 0
-EQ_CONSTANTS_$(TOP) ?= scan_en: 0
+EQ_CONSTANTS_$(TOP) ?= scan_en: 0, test_mode: 0
 # the buffer on this output becomes an inverter in equivalence-fails
 EQ_FAULT_PORT_$(BANK) := cmd_credit
 
