@@ -238,17 +238,23 @@ hold buffers only add the rest.
 As built
 --------
 
-The first clock trees give these figures (runs, record Clock tree and
-routing). The bank's tree has 1,466 buffers and insertion delays of 471.5 to
-499.0 ps from the ``clk`` pin, twice the plan, because the tree is bounded
-for skew (30 ps) rather than built for a short insertion. With the 5% derates
-the arrivals at the flops spread over 149.9 ps at the slow corner and 64.5 ps
-at the fast one; the latest flops are those of the out register's nine clock
-gates, which get three buffers in front of their clock pins on purpose,
-because their enable comes straight from ``out_ready``. That spread is over
-the 120 ps limit and stands in the pending list. At the top the bank clock
-pins see the clock at about 270 ps against 852 ps for the top's registers,
-so the top's tree is not yet balanced to the banks.
+The trees of run 008 give these figures at the slow corner (runs, record
+Clock trees balanced across the hierarchy). The bank's tree has 12 levels and
+puts its registers 465 to 487 ps after the ``clk`` pin, with 38 ps of slew at
+the worst register. Its mean register arrival, measured on the routed bank and
+written with the bank's timing views, is 410.0 ps at the slow corner, 294.4 ps
+at the typical one and 228.5 ps at the fast one. The out register's clock gates
+are no longer clocked late, because ``out_ready`` now has its own budget.
+
+The top's tree is built to the bank ``clk`` pins as if they were registers,
+with the banks' insertion delays ignored. The flow then measures the mean
+arrival at the top's registers and, for each bank, the arrival at its ``clk``
+pin plus the bank's mean latency, and adds buffers at the root of the top's
+register tree and in front of each bank pin until all five agree. In run 008
+the top's registers needed 6 buffers (650 to 837 ps) and the banks 3, 1, 2 and
+0 (822 to 833 ps). The AXI tree then gets 18 buffers to match the core tree.
+Balanced the other way, to each bank's longest insertion delay, the top's
+registers had ended about 300 ps after the banks' registers.
 
 Three changes to the plan came out of the runs:
 
@@ -262,9 +268,12 @@ Three changes to the plan came out of the runs:
   path runs between flops on the same or a neighbouring leaf. That cut the
   bank's hold buffers at the tree from about 18,500 to 7,000.
 - At the top, the test clock generator's registers are put back on the gates'
-  own clock net, and the AXI tree gets 14 buffers so that its mean arrival
-  matches the core tree's in func (787.7 against 781.6 ps). In shift and
-  capture the AXI registers still end about 580 ps late, which is open.
+  own clock net, so the scan enable launches early. Each bank's ``scan_en``
+  pin and the top registers' enable tree then hang on the enable's root in
+  branches of their own, and each branch gets delay cells until its hold is
+  met, as far as its setup allows (0, 0, 6 and 4 for the banks and 12 for the
+  registers in run 008). With one shared root the repair could not pad it
+  without breaking the banks' setup, and shift missed hold by 428 ps.
 
 Reset distribution
 ------------------

@@ -301,11 +301,14 @@ bank has its own M5 and M6 grid, which also joins the macros' M4 supply rails,
 and brings its supply pins out on its M6 straps. A bank routes signals and
 supplies on M1 to M6 and leaves M7 and above to the top.
 
-At the top, supplies come from a bump array at 50 um pitch. Over 790 x 484 um
-that is 16 columns by 10 rows, 160 bumps, with VDD and VSS columns alternating.
-An M9 strap runs under each bump column on that column's rail, and M8 straps run
-east-west every 25 um, VDD and VSS in turn, joined to the M9 straps of their
-own rail. M7 straps over the whole die join the banks' M6 straps and the spine's
+At the top, supplies come from bump columns at 50 um pitch, 16 over the 790 um
+width, with VDD and VSS columns alternating. An M9 strap runs under each bump
+column on that column's rail, and M8 straps run east-west every 25 um, VDD and
+VSS in turn, joined to the M9 straps of their own rail. Each bump stands where
+an M8 strap of its own net crosses its column, so within a column the bumps
+are 50 um apart and the VDD and VSS columns are offset by 25 um. A bump placed
+on a strap of the other net would feed its current along M9 to the next via
+first. M7 straps over the whole die join the banks' M6 straps and the spine's
 own M5 and M6 grid.
 
 IR drop between the levels

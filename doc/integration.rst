@@ -48,10 +48,11 @@ itself, before the 5% derate, and has a register right behind every input pin
 and right in front of every output pin. The budgets count from the mean clock
 arrival at the slice's port registers.
 
-The slice routes signals on M1 to M7. M8 and M9 carry its supplies from a bump
-array at 50 um pitch, VDD and VSS alternating column by column. The first
-bump stands 25 um in from the south-west corner, so the block carries 16 x 10 =
-160 bumps.
+The slice routes signals on M1 to M7. M8 and M9 carry its supplies from 16
+bump columns at 50 um pitch, VDD and VSS alternating column by column, the
+first 25 um in from the west edge. Within a column the bumps stand 50 um apart
+on the M8 straps of the column's net, so VDD and VSS rows are offset by 25 um.
+That gives 152 bumps, 80 on VSS and 72 on VDD (the VDD columns have nine).
 
 Clocks and resets
 -----------------

@@ -118,6 +118,24 @@ tracks in the congestion estimate, and DRC counts the router's violations.
      - 0 (top, full capacity)
      - top not routed, bank 0
      - not read
+   * - 008
+     - bank
+     - GDS, whole sign-off (timing on extracted wires)
+     - +19.8
+     - 0
+     - +8.0 (fast corner)
+     - 0
+     - 0
+     - 17,785
+   * - 008
+     - top
+     - GDS (timing on extracted wires)
+     - -141.2
+     - -89.9
+     - -140.8 (shift)
+     - 0
+     - 0
+     - 18,118
 
 The models, the bench and the netlist simulations are described with their
 figures in the verification plan. The records, one file each in this folder,
@@ -130,3 +148,4 @@ named by their number:
 - 005: Mutant check, baseline and first draw
 - 006: Clock tree and routing
 - 007: Top routing, bank pin edges and spine gaps
+- 008: Clock trees balanced across the hierarchy, first full pass

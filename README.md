@@ -9,55 +9,60 @@ egress, the memory interface, the policy controller, the shadow monitor, the
 AXI4-Lite registers, the BIST sequencer and the test clock generator for
 staggered-shift scan. There are 123 SRAMs.
 
-![Top level after detailed placement: four banks either side of the spine](doc/images/slc_slice_placed.png)
+![Routed top: four banks either side of the spine](doc/images/slc_slice_routed.png)
 
-The design is **not signed off**. The bank is routed to a GDS with no router
-violation; the top is placed and has its clock tree, but does not yet route
-(its banks' pin edges are too crowded), so there is no top GDS and no whole
-sign-off run yet.
+The design is **not signed off**. Both levels are routed to a GDS with no
+router violation. The bank's whole sign-off run passes every group but
+electrical (5 pins over the slew limit) as far as it has run; the top misses
+setup, hold and IR, and its whole run has open items (see `signoff/pending`).
+
+**RTL freeze** is declared at commit `13a215b`. Synthesized cell area: bank
+13,940 um2 of cells and 31,973 um2 of SRAMs, top 13,098 um2 of cells beside
+its four banks and shadow SRAMs. At 62% utilization of cells, scan flops,
+taps and SRAMs the bank's core is 329.84 x 231.84 um inside a 1.08 um margin,
+so the bank die is 332 x 234 um (77,688 um2), and the top die is 790 x 484 um
+(382,360 um2). From here an RTL change needs a reason from a report, a review
+finding or a failing test.
 
 ## Targets and results
 
-Placement figures come from commit `7a8bbfb` on a clean clone, and routing
-figures from the flow of commit `9588d41` (`make route-bank views-bank`,
-repeated with identical results), unless a row names another run. Placement
-timing has ideal clocks and is an estimate; every figure that rests on the
-SRAMs' typical-only views is an estimate too.
+Layout figures come from the flow of commit `a30c959` (run 008), with the
+bench figures from the sign-off bench check of the same RTL. Timing is worst
+slack on extracted wires with propagated clocks, 5% derates and 27 ps of
+setup uncertainty. Figures that rest on the SRAMs' typical-only views are
+estimates.
 
 | target | limit | measured | where from |
 |---|---|---|---|
 | read hits, lines per 1,000 cycles | at least 970 | 991 | bench run workload, sign-off bench check |
 | read hit latency, core cycles | at most 12 | 12 (11 or 12 by slot phase) | bench run latency, sign-off bench check |
-| bench runs passing | 12 of 12 | 12 of 12 (Verilator, 25 seeds; simulator, seed 7) | sign-off bench check at both levels |
-| bank setup, func, placed | no worse than about -45 ps | +48.5 ps, TNS 0 | `make place-bank`, `make timing-modes` |
-| top setup, func, placed | no worse than about -45 ps | -0.1 ps, TNS -0.1 ps (one endpoint) | `make place-top`, `make timing-modes` |
-| bank setup, shift / capture, placed | positive | +2,936 / +270.1 ps | `make timing-modes`, run 004 |
-| top setup, shift / capture, placed | positive | -771.8 / -771.8 ps (scan-enable net, no tree yet) | `make timing-modes`, run 004 |
-| hold, placed, ideal clocks | positive | bank -8.2 ps in every mode (TNS -47.8 ps, scan paths), top +25.5 / +24.4 / +24.4 ps | `make timing-modes`, run 004 |
-| cells, bank | 60,000 planned | 88,548 (46,192 logic without buffers, 23,839 flops) | synthesis |
-| cells, top | 38,000 planned | 87,271 (43,133 logic without buffers, 23,744 flops) | synthesis |
-| bank utilization | about 62% | 64% (332 x 234 um) | detailed placement |
-| top outline | about 3:2 | 782 x 484 um (1.6:1) | floorplan |
+| bench runs passing | 12 of 12 | 12 of 12 | sign-off bench check at both levels |
+| cells, bank / top | 60,000 / 38,000 planned | 88,622 / 86,277 (23,839 / 23,744 flops) | synthesis |
 | scan chains | at most 1,000 flops | 25 a bank (953 and 954), 26 at the top (912 and 913) | netlist shift simulation |
-| staggered shift, every chain | all chains shift | 126 of 126, one pulse a frame per group | `make scan-shift` |
-| BIST on the netlist | no failure | passes, 2,700 cycles | `make bist-netlist` |
-| no unknown control output after reset | none | none, RTL and netlist | `make xcheck` |
-| mutants caught, bank | 26 of 30 and 14 of 20 in control | 26 of 30, 17 of 20 | sign-off mutants, commit `901e182`, run 005 |
-| mutants caught, top | 26 of 30 and 14 of 20 in control | 22 of 30, 9 of 20 (missed, survivors listed) | sign-off mutants, commit `901e182`, run 005 |
-| coverage, lines and branches | 90% each | bank 99.3% / 99.1%, top 98.4% / 97.5% | sign-off coverage, commit `901e182` |
-| models | no error | message model 899,969 states, pipeline model 3,943,988 states | `make model` |
-| bank, routed, setup / hold, slow corner | positive | func -2.5 / +14.0 ps (one path), shift +2,880 / +14.0, capture +213.9 / +14.0 | `make route-bank`, run 006 |
-| bank, routed, setup / hold, fast corner | positive | func +158.7 / +7.1 ps, shift +3,042 / +7.1, capture +375.1 / +7.1 | run 006 |
-| bank, router violations | 0 | 0 (after routing and after fill) | run 006 |
-| bank, final netlist equal to the RTL | proved | proved, scan held off, 17 s | `make equivalence-bank` |
-| hold buffers, bank | under 7% of cell area | 4.97% | `make check-cells`, run 006 |
-| SLVT cells, bank | at most 32% | 6.79% | `make check-cells`, run 006 |
-| core clock skew, bank | at most 120 ps | 149.9 ps slow, 64.5 ps fast (spread at the flops) | `make check-skew-bank`, run 006 |
-| top, clock tree, setup slow corner | positive | func -66.2, shift -70.0, capture -220.8 ps | run 006 |
-| top, global route | no overflow | 665 edges along the west banks' pin edge; not routed | run 006 |
-| IR drop, DRC and LVS, whole sign-off | see specification | not run yet | needs the routed top |
+| bank setup / hold, slow corner | positive | func +19.8 / +19.0, shift +2,735 / +19.0, capture +239.2 / +19.0 ps | `make check-flow` |
+| bank setup / hold, fast corner | positive | func +183.8 / +8.0, shift +2,995 / +8.0, capture +400.2 / +8.0 ps | `make check-flow` |
+| top setup / hold, slow corner | positive | func -141.2 / +18.2, shift -21.0 / -140.8, capture -21.0 / +18.2 ps | `make check-flow` |
+| top setup / hold, fast corner | positive | func +69.4 / +5.3, shift +439.3 / -40.5, capture +229.4 / -0.4 ps | `make check-flow` |
+| flat timing of the slice, setup | positive | func -133.3 ps slow, +66.3 ps fast; shift -22.4 ps slow | `make flat-timing` |
+| core clock skew | at most 120 ps | bank 71.4 / 67.8 ps, top 202.2 / 111.2 ps (slow / fast) | `make check-skew` |
+| router violations, bank / top | 0 | 0 / 0 | detailed routing and fill |
+| hold buffers | under 7% of cell area | bank 4.04%, top 5.90% | `make check-cells` |
+| SLVT cells | at most 32% | bank 5.64%, top 11.85% | `make check-cells` |
+| bank utilization | about 62% | 65.6% | `make check-cells` |
+| static IR, shift workload | bank 0.8%, top 1.6% | bank 0.100%, top VDD 2.36% (16.5 mV) | `make ir-drop`, fast corner |
+| static IR, functional workload | bank 0.8%, top 1.6% | bank 0.65%, top VDD 10.1% (70.7 mV) | `make ir-drop`; the bank's sign-off IR check passes |
+| staggered shift, every chain | all chains shift | 126 of 126 on the final netlists | `make scan-shift` |
+| no unknown control output after reset | none | none on the final netlists | `make xcheck` |
+| BIST on the final netlists | no failure | unknown bits in STATUS (open) | `make bist-netlist` |
+| equivalence, final netlist | proved | bank proved; top inconclusive (open) | `make equivalence` |
+| bank whole sign-off | SIGNOFF PASS | every group run so far passes but electrical | `signoff run signoff/slc_bank.toml` |
+| top whole sign-off | SIGNOFF PASS | open: structure, LVS, power, IR, crossings, equiv | `signoff run signoff/slc_slice.toml` |
+| coverage, lines and branches | 90% each | sign-off coverage passes at both levels | sign-off coverage check |
+| mutants, top | 26 of 30, 14 of 20 in control | 22 of 30, 9 of 20 (run 005) | sign-off mutants |
 
-Open items are listed in `signoff/pending`.
+Layout pictures and IR maps are in `doc/images/`, and the runs with their
+diagnoses in `runs/` (record 008 for these figures). Open items are listed in
+`signoff/pending`.
 
 ## Building and testing
 
@@ -70,6 +75,10 @@ is read from `$FLOW_HOME/platforms/asap7`; no kit file is copied.
 | command | what it does |
 |---|---|
 | `make ci` | the test command: the checks below in order, ending in `N passed, N failed` |
+| `make route` | both levels through routing, fill and GDS |
+| `make check-flow` | the gate on each level's final database |
+| `make ir-drop` | static IR of both workloads at both levels, with maps |
+| `make prove-scan-enable` | the proof behind the scan ports' setup exception |
 | `make place` | synthesis and layout of both levels through detailed placement |
 | `make route-bank views-bank` | the bank through clock tree, routing, fill and GDS, and its three timing views |
 | `make checks` | hold-buffer and SLVT shares, utilization, clock skew, flat timing and equivalence |
@@ -81,10 +90,15 @@ is read from `$FLOW_HOME/platforms/asap7`; no kit file is copied.
 
 CI (`.ci/run`) installs what it uses and runs `make ci`: the sign-off's lock,
 design, bench, mutant and coverage checks at both levels, the documents, the
-flow through routing at the bank and through the clock tree at the top (as far
-as it goes), the early sign-off of both placed levels, the floorplan and scan
-check, the netlist simulations and the bank's equivalence proof, and each
-check of the project's own on a damaged input, where it must fail.
+scan-enable proof, both levels through routing and GDS, the early sign-off of
+both placed levels, the floorplan and scan check, the gate on both final
+databases, the scan shift and reset simulations of the final netlists, the
+bank's equivalence proof, and each check of the project's own on a damaged
+input, where it must fail. The BIST netlist simulation and the top's
+equivalence run are open and stay out of CI.
+
+A whole sign-off run needs most of the machine's memory: run one at a time,
+with `-j 3` at most.
 
 Every stage writes `build/LEVEL/N_stage.odb`, and reruns only when the content
 of its inputs changes. `build` may be a link to a folder elsewhere.
