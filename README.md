@@ -12,9 +12,11 @@ staggered-shift scan. There are 123 SRAMs.
 ![Routed top: four banks either side of the spine](doc/images/slc_slice_routed.png)
 
 The design is **not signed off**. Both levels are routed to a GDS with no
-router violation. The bank's whole sign-off run passes every group but
-electrical (5 pins over the slew limit) as far as it has run; the top misses
-setup, hold and IR, and its whole run has open items (see `signoff/pending`).
+router violation. The bank's whole sign-off run ends SIGNOFF FAIL with 25
+groups passed and two failed: clocks (clock-pin slew at typical 83.9 ps
+against 60 ps) and electrical (5 pins over the 320 ps slew limit). The top
+misses setup, hold and IR, and its whole sign-off run, stopped before its
+timing groups, has open items (see `signoff/pending`).
 
 **RTL freeze** is declared at commit `13a215b`. Synthesized cell area: bank
 13,940 um2 of cells and 31,973 um2 of SRAMs, top 13,098 um2 of cells beside
@@ -55,8 +57,8 @@ estimates.
 | no unknown control output after reset | none | none on the final netlists | `make xcheck` |
 | BIST on the final netlists | no failure | unknown bits in STATUS (open) | `make bist-netlist` |
 | equivalence, final netlist | proved | bank proved; top inconclusive (open) | `make equivalence` |
-| bank whole sign-off | SIGNOFF PASS | every group run so far passes but electrical | `signoff run signoff/slc_bank.toml` |
-| top whole sign-off | SIGNOFF PASS | open: structure, LVS, power, IR, crossings, equiv | `signoff run signoff/slc_slice.toml` |
+| bank whole sign-off | SIGNOFF PASS | FAIL: 25 groups passed, clocks and electrical failed; setup +22.8 ps, hold +8.0 ps, 128.2 mW | `signoff run signoff/slc_bank.toml`, `runs/signoff.csv` |
+| top whole sign-off | SIGNOFF PASS | stopped before the timing groups; failed so far: structure, LVS, power, IR, crossings, equiv | `signoff run signoff/slc_slice.toml` |
 | coverage, lines and branches | 90% each | sign-off coverage passes at both levels | sign-off coverage check |
 | mutants, top | 26 of 30, 14 of 20 in control | 22 of 30, 9 of 20 (run 005) | sign-off mutants |
 
