@@ -45,6 +45,20 @@ slow corner and 67.8 ps at the fast one (``make check-skew``), against 149.9
 and 64.5 ps in run 006. The tree has 12 levels and 38 ps of slew at its worst
 register.
 
+The bank's whole sign-off run after the changes (``-j 3``, 2 h 25 min) ended
+SIGNOFF FAIL with 25 groups passed. Port skew now passes. Two groups fail:
+clocks, with 83.9 ps of clock-pin slew at the typical corner on 131 of 23,839
+register pins (limit 60 ps), and electrical, with 5 pins over the 320 ps slew
+limit, worst 350.4 ps. It reports setup +22.8 ps, hold +8.0 ps and 128.2 mW,
+which ``runs/signoff.csv`` records. An earlier start of the same run was
+killed by the kernel for lack of memory while the top's flow ran beside it at
+``-j 6``.
+
+The top's whole run was stopped before its timing groups to leave the machine
+to continuous integration. Its failing groups up to then stand in
+``signoff/pending``. They are structure, LVS, power, IR, crossings and
+equivalence.
+
 Top clock tree
 --------------
 
