@@ -145,6 +145,26 @@ proc compare_tree_keys {a b} {
     return [expr {[lindex $a 1] - [lindex $b 1]}]
 }
 
+# True if a net reaches only ports, through buffers and inverters
+proc drives_only_ports {net {depth 0}} {
+    if {$depth > 16} {
+        return 0
+    }
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+            return 0
+        }
+        if {![drives_only_ports [[$inst findITerm Y] getNet] [expr {$depth + 1}]]} {
+            return 0
+        }
+    }
+    return 1
+}
+
 # Orders the flops of each chain by the leaf of the clock tree that clocks
 # them, leaves in the order in which the chain first meets them. Neighbours
 # then share all of their clock path but the last wire, so the timer's
@@ -153,6 +173,7 @@ proc compare_tree_keys {a b} {
 proc restitch_by_leaf {} {
     set block [ord::get_db_block]
     set reordered 0
+    set kept_ends 0
     foreach bterm [$block getBTerms] {
         if {![regexp {^scan_in\[(\d+)\]$} [$bterm getName] -> index]} {
             continue
@@ -198,7 +219,15 @@ proc restitch_by_leaf {} {
         foreach entry [lsort -command compare_tree_keys $keyed] {
             lappend order [lindex $entry 2]
         }
-        if {[string match $::sync_first_stage [[lindex $order end] getName]]} {
+
+        # Repair may have hung functional loads on the scan output buffer,
+        # which then must keep its input: the chain keeps its last flop.
+        set keep_end [expr {![drives_only_ports [[[$out_buffer getInst] findITerm Y] getNet]]}]
+        if {$keep_end} {
+            set last [lindex $flops end]
+            set order [concat [lsearch -all -inline -not -exact $order $last] [list $last]]
+            incr kept_ends
+        } elseif {[string match $::sync_first_stage [[lindex $order end] getName]]} {
             for {set k [expr {[llength $order] - 2}]} {$k >= 0} {incr k -1} {
                 if {![string match $::sync_first_stage [[lindex $order $k] getName]]} {
                     break
@@ -215,13 +244,15 @@ proc restitch_by_leaf {} {
             $scan_input connect $previous
             set previous [[$inst findITerm QN] getNet]
         }
-        $out_buffer disconnect
-        $out_buffer connect $previous
+        if {!$keep_end} {
+            $out_buffer disconnect
+            $out_buffer connect $previous
+        }
         incr reordered
     }
 
     # buffers and inverters that drove only scan inputs now drive nothing
     set removed [remove_idle_buffers]
-    puts "scan: $reordered chains ordered by clock leaf, $removed repeaters left idle and removed"
+    puts "scan: $reordered chains ordered by clock leaf ($kept_ends keep their last flop), $removed repeaters left idle and removed"
     return $reordered
 }
