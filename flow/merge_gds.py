@@ -2,6 +2,7 @@
 own layout merged in. Macros without a layout (the SRAMs) stay empty cells."""
 
 import argparse
+import os
 import sys
 
 import klayout.db as db
@@ -20,7 +21,9 @@ def main():
     technology.load(args.tech)
     options = technology.load_layout_options
     config = options.lefdef_config
-    config.lef_files = args.lefs
+    # The reader looks for relative LEF paths beside the DEF, and a macro
+    # that it misses becomes an empty box placed as if it had no width.
+    config.lef_files = [os.path.abspath(path) for path in args.lefs]
     config.macro_resolution_mode = 1
     options.lefdef_config = config
 
@@ -40,6 +43,9 @@ def main():
     placeholders = {}
     for index in top.each_child_cell():
         cell = layout.cell(index)
+        if cell.bbox().empty():
+            print(f"error: {cell.name} was placed without a LEF view", file=sys.stderr)
+            return 1
         if cell.name in macros:
             cell.clear()
             placeholders[cell.name] = cell
