@@ -70,10 +70,28 @@ model = ["tb/macros/fakeregfile_128x64.v"]
 [[crossing]]
 scheme = "synchroniser"
 from = ["core_rst_n", "axi_rst_n"]
+modes = ["func"]
 reason = "asynchronous reset pins, each synchronized by two flops in its own domain"
 
+# In the test modes the synchronizer flops are scan flops on a chain, so their
+# scan muxes sit between the stages and the chain runs on from the first one.
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "axi_rst_n"]
+modes = ["shift", "capture"]
+reason = "the tester holds both resets high through shift and capture; the synchronizers are scan flops and are loaded and read through their chain like any other"
+
+# The scan muxes take scan_in only while the sampled scan enable is high. It is
+# low in func, because it follows test_mode (formal/scan_enable.ys), and in
+# capture, because the tester holds scan_en low.
+[[crossing]]
+scheme = "other"
+from = ["scan_in"]
+modes = ["func", "capture"]
+reason = "scan inputs reach the registers only through the scan muxes, which select them only in shift"
+
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are swapped in and stitched by location after placement"
@@ -93,3 +111,20 @@ reason = "the register port ignores address bits 1:0, since every register is a 
 what = "unread_input"
 names = ["axi_wdata[19]", "axi_wdata[20]", "axi_wdata[21]", "axi_wdata[22]", "axi_wdata[23]", "axi_wdata[24]", "axi_wdata[25]", "axi_wdata[26]", "axi_wdata[27]", "axi_wdata[28]", "axi_wdata[29]", "axi_wdata[30]", "axi_wdata[31]", "axi_wstrb[3]"]
 reason = "no writable register field lies above bit 18 (the highest is POLICY GAIN, bits 18:16), so write data bits 31:19 and the strobe of byte 3 reach nothing (interface, registers)"
+
+# Outputs that the interface fixes at zero
+[[allow]]
+what = "constant_output"
+names = ["mem_cmd[57]", "mem_cmd[58]", "mem_cmd[59]", "mem_cmd[60]", "mem_cmd[61]", "mem_cmd[62]", "mem_cmd[63]"]
+reason = "bits 63:57 of the memory command are reserved and sent as zero (interface, memory command format)"
+
+[[allow]]
+what = "constant_output"
+names = ["axi_bresp[0]", "axi_rresp[0]"]
+reason = "the register port answers OKAY (00) or SLVERR (10) only, so bit 0 of both responses is zero (interface, register port)"
+
+# DLLx1, open while the launching clock is low
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latch where a top scan chain passes between the AXI and core clock trees"
