@@ -28,13 +28,18 @@ equivalence-top: $(EQ_DIR)/$(TOP)/final.result
 # Inner stages of a synthesis run like the flow's, which guide the search.
 # The netlist of this run is compared with the flow's to show that the
 # stages belong to the netlist that was laid out.
-$(EQ_DIR)/%/in/stages/ladder.txt: $(RTL) tools/synth.tcl tools/eqcheck/stages.tcl constraints/%/func.sdc constraints/%/environment.sdc
+# A level with a hardened block gets the block's empty module in every stage,
+# or eqcheck can read no stage and searches unguided.
+$(EQ_DIR)/%/in/stages/ladder.txt: $(RTL) tools/synth.tcl tools/eqcheck/stages.tcl constraints/%/func.sdc constraints/%/environment.sdc $(EQ_DIR)/%/in/ref.v
 	@rm -rf $(EQ_DIR)/$*/in/stages $(EQ_DIR)/$*/synth
 	@mkdir -p $(EQ_DIR)/$*/in/stages $(EQ_DIR)/$*/synth
 	@echo "stages of $*"
 	@$(call level_env,$*) OUT_DIR=$(EQ_DIR)/$*/synth STAGES_DIR=$(EQ_DIR)/$*/in/stages RTL_FILES="$(RTL)" \
 	    gatesyn tools/eqcheck/stages.tcl > $(EQ_DIR)/$*/synth/synth.log 2>&1 \
 	    || { tail -20 $(EQ_DIR)/$*/synth/synth.log; exit 1; }
+	@if [ -n "$(BLACKBOX_$*)" ]; then \
+	    for stage in $(EQ_DIR)/$*/in/stages/*.v; do cat $(EQ_DIR)/$*/in/ref.v.boxes >> $$stage; done; \
+	fi
 	@if cmp -s <(grep -v generated-by $(EQ_DIR)/$*/synth/1_synth.v) <(grep -v generated-by $(BUILD)/$*/1_synth.v); then \
 	    echo "stages of $*: netlist equal to the flow's synthesis"; \
 	else echo "stages of $*: netlist differs from the flow's synthesis, the stages guide only"; fi
