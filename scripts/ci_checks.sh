@@ -40,11 +40,11 @@ check floorplan make check-floorplan
 check flow_gate make check-flow
 check flow_gate_fails_on_bad_input make check-flow-fails
 check ir_drop_fails_on_bad_input make ir-drop-fails
-# the BIST run on the final netlists is listed open in signoff/pending
-check netlist_simulations make scan-shift xcheck
-check netlist_simulations_fail_on_bad_inputs make scan-shift-fails xcheck-fails
+check netlist_simulations make scan-shift bist-netlist xcheck
+check netlist_simulations_fail_on_bad_inputs make scan-shift-fails bist-netlist-fails xcheck-fails
 check floorplan_check_fails_on_bad_input make check-floorplan-fails
 check equivalence_bank make equivalence-bank
+check equivalence_top make equivalence-top
 check equivalence_fails_on_bad_input make equivalence-fails
 check cell_checks_fail_on_bad_input make check-cells-fails
 
