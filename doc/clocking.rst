@@ -175,8 +175,8 @@ down the spine to its centre, and branches from there to the top's registers
 and to the four bank muxes. The four bank pins then lie at about the same
 distance from the branch point, and so do the north and south port registers.
 
-The figures below are planned, at the slow corner. The clock-tree run will
-replace them with measured ones, and none has been measured yet.
+The figures below were measured on the routed layouts of run 009 at the slow
+corner (``make check-skew``), from the ``core_clk`` pin.
 
 .. list-table::
    :header-rows: 1
@@ -184,40 +184,42 @@ replace them with measured ones, and none has been measured yet.
    * - level
      - from
      - to
-     - insertion (ps)
+     - arrival (ps)
      - spread (ps)
    * - top
      - ``core_clk`` pin
-     - spine centre (242 um trunk)
-     - 70
-     -
-   * - top
-     - spine centre
-     - top registers, port registers, top SRAM clock pins
-     - 170 (240 from the pin)
-     - 40
-   * - top
-     - spine centre
      - bank ``clk`` pins, group mux included
-     - 60 (130 from the pin)
-     - 15
+     - 421.6 to 430.2
+     - 8.6
    * - bank
      - ``clk`` pin
-     - bank registers and SRAM clock pins
-     - 110 (240 from the pin)
-     - 40
+     - bank registers
+     - 448.3 to 519.7 after the pin
+     - 71.4
+   * - top and bank
+     - ``core_clk`` pin
+     - bank registers
+     - 869.9 to 949.9
+     - 80.0
+   * - top
+     - ``core_clk`` pin
+     - top registers
+     - 857.4 to 1,059.7
+     - 202.3
 
-A top register sees its clock between 220 and 260 ps after the pin, and a bank
-register between 212 and 268 ps. The planned skew across the hierarchy is
-therefore about 55 ps, which leaves 65 ps of the limit for the difference
-between the bank's timing view and its real tree and for the two levels' trees
-tracking differently across corners. The AXI tree is balanced to the same
-240 ps, so that the 1:2 edges stay aligned at the registers.
+The bank's own tree is about 450 ps long at the slow corner, so the top's
+tree is padded at its root until its registers reach the banks' mean arrival.
+The banks' registers then lie within 80 ps of each other. The top's own
+registers spread over 202.3 ps (113.6 ps at the fast corner), against the
+limit of 120 ps. Both ends of that spread are shadow-monitor registers
+(``counter_wmask`` and ``access``), and closing it is open work.
 
 The port budgets count from the mean clock arrival at the port registers. Each
-port register must lie within 5% of the period (45 ps) of that mean. The planned
-spread of 40 ps among the top's sinks keeps every port register well inside
-that.
+port register must lie within 5% of the period (45 ps) of that mean. In run 008
+the mesh input registers sat about 40 ps before that mean at the slow corner
+and 15 ps after it at the fast one. On a clock latency of about 850 ps the
+5% derates then cost these ports about 85 ps of setup and 40 ps of hold, and
+their hold buffers take the rest of their setup budget.
 
 In shift and capture, ``test_clk`` enters on the west edge at the middle
 channel's height and runs to the generator at the spine centre, beside the core

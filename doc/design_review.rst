@@ -57,7 +57,6 @@ routing needs a routed layout.
        bench assertion, and the ring is reset to slot 0 while the copy is low.
        S5 changed when the pin is sampled.
      - scan, sign-off timing in shift (after routing), netlist shift simulation
-       (planned)
    * - R5
      - A fill with a dirty victim and a partial write keep a data group busy for
        four cycles, so a read two cycles behind collides on the single port or
@@ -120,7 +119,6 @@ routing needs a routed layout.
        on balanced branches, and the clocking document keeps an
        insertion-delay table for both levels.
      - sign-off clocks and port budgets (after routing), flat timing script
-       (planned)
    * - R13
      - With ``SUB_BANKS`` at 1, two lines that differ only in the sub-bank fold
        bit share bank, set and tag, and each hits on the other's data.
@@ -148,7 +146,7 @@ routing needs a routed layout.
      - minor
      - SRAM clock pins are taken off the macro tree and balanced with their
        input registers, and the inputs pass the collar's mux.
-     - hold-buffer script after the first clock tree (planned)
+     - hold-buffer script after the clock tree
    * - R17
      - The mesh port paths have 289 ps (900.9 less 585 less 27 ps), not 315 ps.
      - minor
@@ -195,4 +193,4 @@ routing needs a routed layout.
      - While the copy is low, ``scan_en`` is sampled on every ``test_clk``
        pulse, and the tester stops ``test_clk`` for five periods around each
        change of ``scan_en`` in that state. The bench asserts the rule.
-     - scan, netlist shift simulation (planned)
+     - scan, netlist shift simulation

@@ -159,29 +159,36 @@ registers, so flat timing and skew across the hierarchy are ours to check.
    * - placement with timing and congestion report at both levels
      - worst slack and TNS per path group, congestion map of the spine
      - written
-   * - clock-tree run with the insertion-delay table of the clocking document
+   * - clock skew of each level and across the hierarchy
      - skew at most 120 ps, port registers within 45 ps of their mean
-     - planned
-   * - hold-buffer share after the first clock tree
+     - written (``make check-skew``)
+   * - hold-buffer share after the clock tree
      - under 7% of cell area
-     - planned
+     - written (``make check-cells``)
    * - SLVT share of cells
      - at most 32%
-     - planned
+     - written (``make check-cells``)
    * - flat timing of the whole slice with both levels' parasitics
      - no negative slack in any mode, skew at most 120 ps across the hierarchy
        and within each shift group
-     - planned
+     - written (``make flat-timing``)
    * - final-netlist shift simulation through every chain, counting each
        group's pulses
      - every chain shifts its pattern through, every group gets equal frames
-     - planned
+     - written (``make scan-shift``)
+   * - final-netlist BIST simulation
+     - every macro passes its march test
+     - written (``make bist-netlist``)
    * - four-state simulation after reset
      - no control output unknown after reset
-     - planned
-   * - static IR drop of the staggered shift workload
+     - written (``make xcheck``)
+   * - static IR drop of the staggered shift workload, and maps of both
+       workloads
      - 0.8% in a bank and 1.6% at the top at the workload's power
-     - planned
+     - written (``make ir-drop``)
+   * - equivalence of each level's final netlist with the RTL, scan held off
+     - proved
+     - written (``make equivalence``)
    * - collide run on a build with ``SUB_BANKS`` at 1
      - no aliasing between lines that differ only in the sub-bank bit
      - planned

@@ -136,6 +136,15 @@ tracks in the congestion estimate, and DRC counts the router's violations.
      - 0
      - 0
      - 18,118
+   * - 009
+     - top
+     - GDS, whole sign-off (timing on extracted wires)
+     - -122.3
+     - -67.9
+     - -123.5 (shift)
+     - 0
+     - 0
+     - 18,139
 
 The models, the bench and the netlist simulations are described with their
 figures in the verification plan. The records, one file each in this folder,
@@ -149,3 +158,4 @@ named by their number:
 - 006: Clock tree and routing
 - 007: Top routing, bank pin edges and spine gaps
 - 008: Clock trees balanced across the hierarchy, first full pass
+- 009: Rewired scan chain ends at the top, and the top's whole sign-off

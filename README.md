@@ -12,11 +12,14 @@ staggered-shift scan. There are 123 SRAMs.
 ![Routed top: four banks either side of the spine](doc/images/slc_slice_routed.png)
 
 The design is **not signed off**. Both levels are routed to a GDS with no
-router violation. The bank's whole sign-off run ends SIGNOFF FAIL with 25
-groups passed and two failed: clocks (clock-pin slew at typical 83.9 ps
-against 60 ps) and electrical (5 pins over the 320 ps slew limit). The top
-misses setup, hold and IR, and its whole sign-off run, stopped before its
-timing groups, has open items (see `signoff/pending`).
+router violation, and both final netlists are proved equal to their RTL. The
+bank's whole sign-off run ends SIGNOFF FAIL with 25 groups passed and two
+failed: clocks (clock-pin slew at typical 83.9 ps against 60 ps) and
+electrical (5 pins over the 320 ps slew limit). The top's whole run (run 009)
+passes 17 groups, among them structure, equivalence, gatesim, crossings,
+power and LVS. Its slack, electrical, IR and mutant checks fail, and its DRC
+was stopped before it finished. Its core clock skew misses too (see
+`signoff/pending`).
 
 **RTL freeze** is declared at commit `13a215b`. Synthesized cell area: bank
 13,940 um2 of cells and 31,973 um2 of SRAMs, top 13,098 um2 of cells beside
@@ -28,8 +31,10 @@ finding or a failing test.
 
 ## Targets and results
 
-Layout figures come from the flow of commit `a30c959` (run 008), with the
-bench figures from the sign-off bench check of the same RTL. Timing is worst
+Layout figures come from the flow of commit `0e747e9` (run 009), with the
+bench figures from the sign-off bench check of the same RTL. The bank's
+database of that flow is the same as in run 008, so its whole sign-off run
+of record 008 stands. Timing is worst
 slack on extracted wires with propagated clocks, 5% derates and 27 ps of
 setup uncertainty. Figures that rest on the SRAMs' typical-only views are
 estimates.
@@ -43,27 +48,29 @@ estimates.
 | scan chains | at most 1,000 flops | 25 a bank (953 and 954), 26 at the top (912 and 913) | netlist shift simulation |
 | bank setup / hold, slow corner | positive | func +19.8 / +19.0, shift +2,735 / +19.0, capture +239.2 / +19.0 ps | `make check-flow` |
 | bank setup / hold, fast corner | positive | func +183.8 / +8.0, shift +2,995 / +8.0, capture +400.2 / +8.0 ps | `make check-flow` |
-| top setup / hold, slow corner | positive | func -141.2 / +18.2, shift -21.0 / -140.8, capture -21.0 / +18.2 ps | `make check-flow` |
-| top setup / hold, fast corner | positive | func +69.4 / +5.3, shift +439.3 / -40.5, capture +229.4 / -0.4 ps | `make check-flow` |
-| flat timing of the slice, setup | positive | func -133.3 ps slow, +66.3 ps fast; shift -22.4 ps slow | `make flat-timing` |
-| core clock skew | at most 120 ps | bank 71.4 / 67.8 ps, top 202.2 / 111.2 ps (slow / fast) | `make check-skew` |
+| top setup / hold, slow corner | positive | func -122.3 / +20.0, shift +23.8 / -123.5, capture +23.8 / +4.9 ps | `make check-flow` |
+| top setup / hold, fast corner | positive | func +66.2 / +1.9, shift +452.2 / -37.9, capture +224.1 / -15.9 ps | `make check-flow` |
+| flat timing of the slice, setup / hold | positive | func -132.8 / +19.0 slow, +64.1 / +2.5 fast; shift +22.0 / +2.9 slow, +452.2 / -12.3 fast; capture +22.0 / +0.8 slow, +221.6 / -9.9 fast (ps) | `make flat-timing` |
+| core clock skew | at most 120 ps | bank 71.4 / 67.8 ps, top 202.3 / 113.6 ps (slow / fast) | `make check-skew` |
 | router violations, bank / top | 0 | 0 / 0 | detailed routing and fill |
-| hold buffers | under 7% of cell area | bank 4.04%, top 5.90% | `make check-cells` |
-| SLVT cells | at most 32% | bank 5.64%, top 11.85% | `make check-cells` |
+| hold buffers | under 7% of cell area | bank 4.04%, top 6.16% | `make check-cells` |
+| SLVT cells | at most 32% | bank 5.64%, top 11.33% | `make check-cells` |
 | bank utilization | about 62% | 65.6% | `make check-cells` |
 | static IR, shift workload | bank 0.8%, top 1.6% | bank 0.100%, top VDD 2.36% (16.5 mV) | `make ir-drop`, fast corner |
 | static IR, functional workload | bank 0.8%, top 1.6% | bank 0.65%, top VDD 10.1% (70.7 mV) | `make ir-drop`; the bank's sign-off IR check passes |
 | staggered shift, every chain | all chains shift | 126 of 126 on the final netlists | `make scan-shift` |
 | no unknown control output after reset | none | none on the final netlists | `make xcheck` |
-| BIST on the final netlists | no failure | unknown bits in STATUS (open) | `make bist-netlist` |
-| equivalence, final netlist | proved | bank proved; top inconclusive (open) | `make equivalence` |
+| BIST on the final netlists | no failure | passes, no failing macro | `make bist-netlist` |
+| equivalence, final netlist | proved | bank and top proved | `make equivalence` |
 | bank whole sign-off | SIGNOFF PASS | FAIL: 25 groups passed, clocks and electrical failed; setup +22.8 ps, hold +8.0 ps, 128.2 mW | `signoff run signoff/slc_bank.toml`, `runs/signoff.csv` |
-| top whole sign-off | SIGNOFF PASS | stopped before the timing groups; failed so far: structure, LVS, power, IR, crossings, equiv | `signoff run signoff/slc_slice.toml` |
+| top whole sign-off | SIGNOFF PASS | run 009: 17 groups pass so far, among them structure, equiv, rtl, gatesim, crossings, power, LVS and grid; slack, electrical, IR and mutants fail (func setup -123.3 ps, shift hold -91.9 ps, 240 slews over 320 ps, VDD drop 2.59%); DRC not finished (stopped after 381 windows) | `signoff run signoff/slc_slice.toml` |
 | coverage, lines and branches | 90% each | sign-off coverage passes at both levels | sign-off coverage check |
 | mutants, top | 26 of 30, 14 of 20 in control | 22 of 30, 9 of 20 (run 005) | sign-off mutants |
 
-Layout pictures and IR maps are in `doc/images/`, and the runs with their
-diagnoses in `runs/` (record 008 for these figures). Open items are listed in
+Layout pictures and IR maps are in `doc/images/`, drawn from the layout of
+run 008, which differs from run 009 only in the wiring of six scan chain ends.
+The runs with their diagnoses are in `runs/` (records 008 and 009 for these
+figures). Open items are listed in
 `signoff/pending`.
 
 ## Building and testing
@@ -94,10 +101,9 @@ CI (`.ci/run`) installs what it uses and runs `make ci`: the sign-off's lock,
 design, bench, mutant and coverage checks at both levels, the documents, the
 scan-enable proof, both levels through routing and GDS, the early sign-off of
 both placed levels, the floorplan and scan check, the gate on both final
-databases, the scan shift and reset simulations of the final netlists, the
-bank's equivalence proof, and each check of the project's own on a damaged
-input, where it must fail. The BIST netlist simulation and the top's
-equivalence run are open and stay out of CI.
+databases, the scan shift, BIST and reset simulations of the final netlists,
+the equivalence proofs of both levels, and each check of the project's own on
+a damaged input, where it must fail.
 
 A whole sign-off run needs most of the machine's memory: run one at a time,
 with `-j 3` at most.
