@@ -1,7 +1,7 @@
 Rewired scan chain ends at the top, and the top's whole sign-off
 =================================================================
 
-Run 009 is the flow of commit ``0e747e9`` and later, which changes only the
+Run 009 is the flow of commit ``21bdced`` and later, which changes only the
 scan reorder after the clock tree, the GDS merge and the sign-off settings of
 the top. The bank's database came out byte for byte the same as in run 008.
 
@@ -118,8 +118,8 @@ take 6.16% of cell area, SLVT cells are 11.33%, and the shift workload drops
 Whole sign-off run of the top
 -----------------------------
 
-The top's whole run (``-j 3``, started on commit ``40af601`` with the layout
-of run 009) passed lock, size, design, structure, equivalence, bench, rtl,
+The top's whole run (``-j 3``, started with the sign-off configuration of
+commit ``4d5998f`` and the layout of run 009) passed lock, size, design, structure, equivalence, bench, rtl,
 coverage, placement, gatesim (24 of 24), LVS, parasitics, corners, grid,
 crossings, power (70.1 mW) and macros. These failed:
 

@@ -31,7 +31,7 @@ finding or a failing test.
 
 ## Targets and results
 
-Layout figures come from the flow of commit `0e747e9` (run 009), with the
+Layout figures come from the flow of commit `21bdced` (run 009), with the
 bench figures from the sign-off bench check of the same RTL. The bank's
 database of that flow is the same as in run 008, so its whole sign-off run
 of record 008 stands. Timing is worst
