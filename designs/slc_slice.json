@@ -85,13 +85,13 @@
       "+test=latency",
       "+test=collide",
       "+test=pressure",
-      "+test=ecc",
+      "+test=ecc +stuck_bit:u_bank1.u_subbank0.u_data_g1_h1.u_cell=77,101,1 +stuck_bit:u_bank3.u_subbank1.u_tag0.u_cell=21,226,1",
       "+test=policy",
       "+test=shadow",
       "+test=bist",
-      "+test=scan",
+      "+test=scan +stuck_bit:u_bank3.u_subbank1.u_check_g1.u_cell=150,13,0",
       "+test=reset",
-      "+test=regs",
+      "+test=regs +coupled_bit:u_control.u_shadow_stack0.u_cell=40,9,200",
       "+test=random"
     ],
     "timescale": "1ns/1ps"

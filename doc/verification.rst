@@ -54,8 +54,10 @@ together must finish within 40 seconds.
    * - collide
      - same-line and same-set requests in consecutive slots: fill then write to
        another way of the set, write then fill, fill then read of the evicted
-       line, partial writes, and a re-read of an evicted dirty line while its
-       writeback waits behind memory back-pressure
+       line, partial writes, a re-read of an evicted dirty line while its
+       writeback waits behind memory back-pressure, and full-line write hits
+       one a slot over lines with complementary tags, so that forwarded tag
+       words carry both values of the tag bits
      - R1, R5, S1
    * - pressure
      - all miss registers of a sub-bank busy, a hot line with many waiters, and
@@ -64,11 +66,15 @@ together must finish within 40 seconds.
    * - ecc
      - single and double errors planted in tags and data, a partial write into
        a double error, a poisoned eviction seen on ``mem_cmd``, and the error
-       counters
+       counters; then a dirty line over a stuck tag bit in bank 3, a bit
+       that the injector never flips, and a BIST that must name the stuck
+       data bit planted in bank 1 (macro 36)
      - R7, R8
    * - policy
      - class targets and one or two epoch updates, with ``HELD`` and ``PROB``
-       checked against the formula
+       checked against the formula; then hits at a promotion probability of
+       128 in every sub-bank, whose outcomes must follow the sub-banks' LFSR
+       sequences from their seeds
      -
    * - shadow
      - requests to sampled sets with known recency, with the hit counters and
@@ -77,12 +83,13 @@ together must finish within 40 seconds.
    * - bist
      - BIST after traffic: a refused start while busy, then an accepted start
        with requests sent throughout, all answered correctly afterwards, an
-       empty cache and no failure
+       empty cache and no failure, and a second BIST after more traffic
      - R14, R15, S3
    * - scan
      - staggered shift of random data, a capture and back, with assertions on
-       the tester's rules for ``scan_en`` and ``test_clk``, then a reset and
-       normal traffic
+       the tester's rules for ``scan_en`` and ``test_clk``, then a reset,
+       normal traffic, and a BIST that must name a stuck check bit planted in
+       bank 3 (macro 117)
      - R4, S5
    * - reset
      - a core reset alone in mid-traffic and a request in the cycle after the
@@ -91,7 +98,9 @@ together must finish within 40 seconds.
      - R3
    * - regs
      - reset value and access type of every register, SLVERR on an unmapped
-       address, write strobes
+       address, write strobes, and a BIST that must find a coupling fault
+       planted in a shadow stack (macro 120), which only the descending march
+       elements show
      -
    * - random
      - random mixed reads, full and partial writes over a small set of lines
@@ -99,6 +108,20 @@ together must finish within 40 seconds.
      - S2
 
 Every run sends the lines of one slice only, so every run also covers S2.
+
+The SRAM models in ``tb/macros`` can hold a planted fault, named by the run's
+plusargs with the macro's path below the design: a stuck-at bit
+(``+stuck_bit:PATH=WORD,BIT,VALUE``), which reads of that word return at the
+given value, or a coupling fault (``+coupled_bit:PATH=FROM,TO,BIT``), where a
+write that raises the bit in one word also sets it in another. Without these
+plusargs the models behave as before. The bench reads the same plusargs, keeps
+its traffic out of the sets that hold a faulty word, and ends the run with a
+BIST whose ``bist_fail`` and ``BIST_RESULT`` must name the lowest numbered
+faulty macro. The ecc run plants stuck bits in banks 1 and 3 and must see bank
+1 named, the scan run one stuck bit in a check array of bank 3, and the regs
+run a coupling fault in a shadow stack with every bank passing. A fault in a
+top macro belongs in a run that sends no request to a sampled set, because the
+shadow monitor writes those macros.
 
 The scan run works on the RTL, where ``scan_out`` is driven 0 and the chains do
 not exist yet. It checks the test clock generator and the tester's rules, not

@@ -595,6 +595,100 @@ module slc_tb;
   endtask
 
   //--------------------------------------------------------------------------
+  // Faults planted in the SRAM models
+  //--------------------------------------------------------------------------
+
+  // A run's plusargs may plant faults in the SRAM models (see tb/macros): a
+  // stuck-at bit, +stuck_bit:PATH=WORD,BIT,VALUE, or a coupling fault,
+  // +coupled_bit:PATH=FROM,TO,BIT. The bench keeps its traffic out of the
+  // sets whose words are faulty, and the run ends with a BIST that must
+  // name the lowest numbered faulty macro. Faults in the top's macros are
+  // for runs that send no request to a sampled set.
+  int first_faulty_macro = -1;
+  int stuck_tag_macro = -1;
+  int stuck_tag_word = 0;
+  int stuck_tag_bit = 0;
+  int stuck_tag_value = 0;
+
+  // Macro numbers: 30b + 15s + i in the banks, 120 to 122 at the top
+  function automatic string macro_path(int number);
+    string bank_macros[15] = '{"u_tag0", "u_tag1", "u_rrpv", "u_data_g0_h0", "u_data_g0_h1", "u_data_g1_h0",
+                               "u_data_g1_h1", "u_data_g2_h0", "u_data_g2_h1", "u_data_g3_h0", "u_data_g3_h1",
+                               "u_check_g0", "u_check_g1", "u_check_g2", "u_check_g3"};
+    string top_macros[3] = '{"u_shadow_stack0", "u_shadow_stack1", "u_shadow_hits"};
+    if (number >= 120)
+      return $sformatf("u_control.%s.u_cell", top_macros[number - 120]);
+    return $sformatf("u_bank%0d.u_subbank%0d.%s.u_cell", number / 30, (number % 30) / 15, bank_macros[number % 15]);
+  endfunction
+
+  // Tag and RRPV words are sets, data and check words hold a set in bits 7:2
+  function automatic void reserve_word(int number, int word);
+    int set;
+    if (number >= 120)
+      return;
+    set = (number % 15 < 3) ? word : word / 4;
+    set_taken[(number / 30) * 128 + ((number % 30) / 15) * 64 + set] = 1;
+  endfunction
+
+  function automatic void find_planted_faults();
+    string spec;
+    int first;
+    int second;
+    int third;
+    for (int number = 0; number < 123; number++) begin
+      bit planted;
+      planted = 0;
+      if ($value$plusargs({"stuck_bit:", macro_path(number), "=%s"}, spec)) begin
+        void'($sscanf(spec, "%d,%d,%d", first, second, third));
+        reserve_word(number, first);
+        note($sformatf("macro %0d (%s): word %0d bit %0d stuck at %0d", number, macro_path(number), first, second,
+                       third));
+        if (number < 120 && number % 15 < 2 && stuck_tag_macro < 0) begin
+          stuck_tag_macro = number;
+          stuck_tag_word = first;
+          stuck_tag_bit = second;
+          stuck_tag_value = third;
+        end
+        planted = 1;
+      end
+      if ($value$plusargs({"coupled_bit:", macro_path(number), "=%s"}, spec)) begin
+        void'($sscanf(spec, "%d,%d,%d", first, second, third));
+        reserve_word(number, first);
+        reserve_word(number, second);
+        note($sformatf("macro %0d (%s): raising bit %0d of word %0d sets it in word %0d", number, macro_path(number),
+                       third, first, second));
+        planted = 1;
+      end
+      if (planted && first_faulty_macro < 0)
+        first_faulty_macro = number;
+    end
+  endfunction
+
+  // A whole BIST run from an idle slice, and its report: no failure for a
+  // negative macro number
+  task automatic expect_bist(int failing, string step);
+    bit [31:0] status;
+    longint start;
+
+    wait_quiet();
+    reg_write(BIST, 32'h1);
+    clear_cache();
+    shadow_clear();
+    start = cycle;
+    do begin
+      wait_cycles(100);
+      reg_read(STATUS, status);
+    end while (!status[2] && cycle - start < 6000);
+    if (failing < 0 && status[4:0] != 5'b00101)
+      report_error($sformatf("%s: STATUS %h, expected ready and bist_done", step, status));
+    if (failing >= 0 && status[4:0] != 5'b01101)
+      report_error($sformatf("%s: STATUS %h, expected ready, bist_done and bist_fail", step, status));
+    reg_expect(BIST_RESULT, failing < 0 ? 32'h0 : 32'h100 | failing, $sformatf("BIST_RESULT, %s", step));
+    reg_write(BIST, 32'h2);
+    reg_expect(STATUS, 32'h1, $sformatf("STATUS after clearing the BIST flags, %s", step));
+  endtask
+
+  //--------------------------------------------------------------------------
   // Runs
   //--------------------------------------------------------------------------
 
@@ -608,6 +702,7 @@ module slc_tb;
     shadow_clear();
     u_memory.drop_queue();
     $display("NOTE: test %s seed %0d slice %0d period %0.4f ns", test_name, seed, slice_select, period_ns);
+    find_planted_faults();
 
     reset_both();
 
@@ -627,6 +722,8 @@ module slc_tb;
       default: report_error($sformatf("unknown test %s", test_name));
     endcase
 
+    if (first_faulty_macro >= 0)
+      expect_bist(first_faulty_macro, "BIST with planted faults");
     wait_idle();
     if (test_name != "ecc")
       expect_no_ecc_events();
@@ -935,6 +1032,35 @@ module slc_tb;
     end
     same_line_bursts();
     same_line_bursts(1);
+    forwarded_tag_words();
+  endtask
+
+  // Full-line write hits, one a slot, over four lines of a set whose tags
+  // are two complementary pairs. Most lookups take the tag word written in
+  // the slot before by forwarding, and the forwarded words carry both values
+  // of the tag bits.
+  task automatic forwarded_tag_words();
+    line_t lines[4];
+    longint tag;
+    longint start;
+    int set;
+
+    for (int unit = 0; unit < 8; unit++)
+      for (int round = 0; round < 3; round++) begin
+        set = fresh_set(unit / 2, unit % 2);
+        for (int pair = 0; pair < 2; pair++) begin
+          tag = longint'(random64() & 64'h7FFF_FFFF);
+          lines[2 * pair] = make_line(unit / 2, unit % 2, set, tag);
+          lines[2 * pair + 1] = make_line(unit / 2, unit % 2, set, tag ^ 64'h7FFF_FFFF);
+        end
+        foreach (lines[index])
+          send_read(lines[index]);
+        wait_idle();
+        start = cycle + 6;
+        for (int step = 0; step < 16; step++)
+          send_write(lines[step % 4], '1, -1, start + step);
+        wait_idle();
+      end
   endtask
 
   //--------------------------------------------------------------------------
@@ -1169,6 +1295,64 @@ module slc_tb;
       expect_counters(4 + unit, uncorrected + 1, uncorrected + 1,
                       $sformatf("lookup of a single tag error in bank %0d sub-bank %0d", unit / 2, unit % 2));
     end
+
+    if (stuck_tag_macro >= 0)
+      stuck_tag_lookups();
+  endtask
+
+  // A stuck bit in a tag array reaches bits that the injector never flips.
+  // Ways below the faulty one are filled first, so that a dirty line whose
+  // tag bit differs from the stuck value lands in the faulty way. Every
+  // lookup of the set then corrects the bit, and the line keeps its data.
+  task automatic stuck_tag_lookups();
+    int bank;
+    int subbank;
+    int way;
+    int code_bit;
+    longint tag;
+    line_t line;
+    bit [31:0] corrected_before;
+    bit [31:0] uncorrected_before;
+    bit [31:0] value;
+
+    bank = stuck_tag_macro / 30;
+    subbank = (stuck_tag_macro % 30) / 15;
+    way = 4 * (stuck_tag_macro % 15) + stuck_tag_bit / 64;
+    code_bit = stuck_tag_bit % 64;
+
+    // Code bits 43:13 hold line bits 45:15
+    if (code_bit < 13 || code_bit > 43) begin
+      report_error($sformatf("stuck tag bit %0d is not a bit of the stored line address", code_bit));
+      return;
+    end
+
+    reg_read(ECC_CORRECTED, corrected_before);
+    reg_read(ECC_UNCORRECTED, uncorrected_before);
+    for (int index = 0; index < way; index++) begin
+      send_read(new_line(bank, subbank, stuck_tag_word));
+      wait_idle();
+    end
+    tag = longint'(random64() & 64'h7FFF_FFFF);
+    tag[code_bit - 13] = !stuck_tag_value;
+    line = make_line(bank, subbank, stuck_tag_word, tag);
+    send_write(line, '1);
+    wait_idle();
+    for (int index = 0; index < 3; index++) begin
+      send_read(line);
+      wait_idle();
+    end
+    send_write(line, partial_enables());
+    send_read(line);
+    wait_idle();
+
+    reg_read(ECC_UNCORRECTED, value);
+    if (value != uncorrected_before)
+      report_error($sformatf("lookups over tag bit %0d stuck at %0d in way %0d: ECC_UNCORRECTED %0d, expected %0d",
+                             code_bit, stuck_tag_value, way, value, uncorrected_before));
+    reg_read(ECC_CORRECTED, value);
+    if (value < corrected_before + 4)
+      report_error($sformatf("lookups over tag bit %0d stuck at %0d in way %0d: ECC_CORRECTED %0d, expected %0d or more",
+                             code_bit, stuck_tag_value, way, value, corrected_before + 4));
   endtask
 
   //--------------------------------------------------------------------------
@@ -1289,6 +1473,153 @@ module slc_tb;
     wait_quiet();
     wait_epoch(5, seen);
     check_policy(0, "every class in every sub-bank with evictions");
+
+    lfsr_draws();
+  endtask
+
+  // Start values of the sub-banks' LFSRs (slc_bank's SEED parameters)
+  localparam bit [15:0] LFSR_SEEDS[2] = '{16'hACE1, 16'h5EED};
+
+  // With the bases at 0 and no gain, the draw class gets 128 for both
+  // probabilities and every other class 0. A hit of the draw class on a
+  // distant line then promotes it exactly when bit 7 of the sub-bank's LFSR
+  // is 0 in the hit's decision cycle, a fixed time before the response.
+  // Each sub-bank holds a set of eight distant dirty lines. A hit goes to the
+  // lowest distant way, and the next write miss evicts that way or, if the
+  // hit promoted it, the next distant one, as its writeback shows. The
+  // promotions of all sub-banks must fit their LFSR sequences at one offset
+  // from the reset.
+  task automatic lfsr_draws();
+    localparam int DRAW = 1;
+    localparam int FILLER = 2;
+    line_t holder[8][8];
+    bit distant[8][8];
+    int draw_unit[$];
+    longint draw_cycle[$];
+    bit draw_promoted[$];
+    bit sequence_bit[2][];
+    bit [15:0] value;
+    bit [31:0] epoch;
+    longint seen;
+    longint length;
+    int fitting;
+    int offset_found;
+    int promotions;
+
+    policy_value = 32'h0000_0000;
+    reg_write(POLICY, policy_value);
+    reg_write(CONTROL, 32'h3);
+    for (int class_id = 0; class_id < 16; class_id++)
+      set_target(class_id, class_id == DRAW ? held_model[DRAW] + 128 : 0);
+    reg_read(EPOCH, epoch);
+    wait_epoch(epoch, seen);
+    check_policy(1, "probabilities for the LFSR draws");
+
+    u_memory.latency_min = 4;
+    u_memory.latency_max = 8;
+    for (int unit = 0; unit < 8; unit++) begin
+      int set;
+      set = fresh_set(unit / 2, unit % 2);
+      for (int way = 0; way < 8; way++) begin
+        holder[unit][way] = new_line(unit / 2, unit % 2, set);
+        distant[unit][way] = 1;
+      end
+    end
+    for (int way = 0; way < 8; way++) begin
+      for (int unit = 0; unit < 8; unit++) begin
+        send_write(holder[unit][way], '1, FILLER);
+        held_model[FILLER]++;
+      end
+      wait_idle();
+    end
+    wait_quiet();
+
+    for (int round = 0; round < 10; round++) begin
+      int hit_way[8];
+      line_t newcomer[8];
+
+      // One hit at a time, so that each response comes a fixed time after its decision
+      for (int unit = 0; unit < 8; unit++) begin
+        int others;
+        hit_way[unit] = -1;
+        others = 0;
+        for (int way = 7; way >= 0; way--)
+          if (distant[unit][way]) begin
+            if (hit_way[unit] >= 0)
+              others++;
+            hit_way[unit] = way;
+          end
+        if (others == 0) begin
+          hit_way[unit] = -1;
+          continue;
+        end
+        send_read(holder[unit][hit_way[unit]], DRAW);
+        wait_idle();
+        draw_unit.push_back(unit);
+        draw_cycle.push_back(u_mesh.last_sent.sent_cycle + u_mesh.last_latency);
+      end
+
+      u_memory.writeback_log.delete();
+      for (int unit = 0; unit < 8; unit++)
+        if (hit_way[unit] >= 0) begin
+          newcomer[unit] = new_line(unit / 2, unit % 2, set_of(holder[unit][0]));
+          send_write(newcomer[unit], '1, FILLER);
+        end
+      wait_quiet();
+
+      for (int unit = 0; unit < 8; unit++) begin
+        int victim;
+        if (hit_way[unit] < 0)
+          continue;
+        victim = -1;
+        foreach (u_memory.writeback_log[index])
+          for (int way = 0; way < 8; way++)
+            if (u_memory.writeback_log[index].line == holder[unit][way])
+              victim = way;
+        if (victim < 0 || !distant[unit][victim] || victim < hit_way[unit]) begin
+          report_error($sformatf("LFSR draws, bank %0d sub-bank %0d: a miss evicted way %0d, expected way %0d or the next distant one",
+                                 unit / 2, unit % 2, victim, hit_way[unit]));
+          return;
+        end
+        draw_promoted.push_back(victim != hit_way[unit]);
+        if (victim != hit_way[unit])
+          distant[unit][hit_way[unit]] = 0;
+        holder[unit][victim] = newcomer[unit];
+      end
+    end
+
+    // Bit 7 of each LFSR by cycles from its reset
+    length = cycle + 16;
+    foreach (sequence_bit[subbank]) begin
+      sequence_bit[subbank] = new[length];
+      value = LFSR_SEEDS[subbank];
+      for (longint step = 0; step < length; step++) begin
+        sequence_bit[subbank][step] = value[7];
+        value = {value[14:0], value[15] ^ value[13] ^ value[12] ^ value[10]};
+      end
+    end
+
+    fitting = 0;
+    offset_found = 0;
+    for (int offset = 0; offset < 200; offset++) begin
+      bit fits;
+      fits = 1;
+      foreach (draw_cycle[index])
+        if (sequence_bit[draw_unit[index] % 2][draw_cycle[index] - offset] == draw_promoted[index])
+          fits = 0;
+      if (fits) begin
+        fitting++;
+        offset_found = offset;
+      end
+    end
+    promotions = 0;
+    foreach (draw_promoted[index])
+      promotions += draw_promoted[index];
+    note($sformatf("%0d LFSR draws, %0d promoted; %0d offsets fit, the last %0d cycles", draw_cycle.size(),
+                   promotions, fitting, offset_found));
+    if (fitting == 0)
+      report_error($sformatf("the promotions of %0d hits fit no offset of the sub-banks' LFSR sequences from their seeds",
+                             draw_cycle.size()));
   endtask
 
   //--------------------------------------------------------------------------
@@ -1553,8 +1884,12 @@ module slc_tb;
     reg_write(BIST, 32'h2);
     reg_expect(STATUS, 32'h1, "STATUS after clearing bist_done");
 
-    // Normal service afterwards
+    // Normal service afterwards, and a second run over arrays that the sweep
+    // and the traffic have written
     for (int index = 0; index < 200; index++)
+      send_random(lines[random_below(lines.size())], 50);
+    expect_bist(-1, "second BIST");
+    for (int index = 0; index < 100; index++)
       send_random(lines[random_below(lines.size())], 50);
   endtask
 

@@ -1,4 +1,8 @@
 // Behavioural model of fakeram7_256x32, used in simulation in place of the kit's model.
+// A bench can plant a stuck-at bit (+stuck_bit:PATH=WORD,BIT,VALUE), which reads
+// of WORD return as VALUE, or a coupling fault (+coupled_bit:PATH=FROM,TO,BIT), where
+// a write that raises BIT of word FROM also sets BIT of word TO. PATH is the
+// instance below the design, such as u_bank1.u_subbank0.u_tag0.u_cell.
 module fakeram7_256x32 (
     input  wire        clk,
     input  wire        ce_in,
@@ -10,12 +14,46 @@ module fakeram7_256x32 (
 
     reg [31:0] mem [0:255];
 
+    // Planted faults, none by default
+    integer stuck_word      = -1;
+    integer stuck_bit       = 0;
+    integer stuck_value     = 0;
+    integer coupled_from    = -1;
+    integer coupled_to      = -1;
+    integer coupled_bit     = 0;
+    string  instance_path;
+    string  fault_spec;
+    integer position;
+    integer dots;
+
+    // The plusargs name this instance by its path below the design, which is
+    // its full name less the bench and the design instance.
+    initial begin
+        instance_path = $sformatf("%m");
+        dots = 0;
+        for (position = 0; position < instance_path.len() && dots < 2; position = position + 1)
+            if (instance_path[position] == ".") begin
+                dots = dots + 1;
+                if (dots == 2)
+                    instance_path = instance_path.substr(position + 1, instance_path.len() - 1);
+            end
+        if ($value$plusargs({"stuck_bit:", instance_path, "=%s"}, fault_spec))
+            void'($sscanf(fault_spec, "%d,%d,%d", stuck_word, stuck_bit, stuck_value));
+        if ($value$plusargs({"coupled_bit:", instance_path, "=%s"}, fault_spec))
+            void'($sscanf(fault_spec, "%d,%d,%d", coupled_from, coupled_to, coupled_bit));
+    end
+
     always @(posedge clk) begin
         if (ce_in) begin
-            if (we_in)
+            if (we_in) begin
                 mem[addr_in] <= wd_in;
-            else
+                if (addr_in == coupled_from && wd_in[coupled_bit] && !mem[addr_in][coupled_bit])
+                    mem[coupled_to][coupled_bit] <= 1'b1;
+            end else begin
                 rd_out <= mem[addr_in];
+                if (addr_in == stuck_word)
+                    rd_out[stuck_bit] <= stuck_value[0];
+            end
         end
     end
 
