@@ -13,7 +13,11 @@ estimate_parasitics -global_routing
 report_scenes
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
-detailed_placement
+# setup repair removes buffers without looking at the slew that it leaves
+if {[info exists routed_slew_repair] && $routed_slew_repair} {
+    repair_design -max_wire_length $max_wire_length
+}
+legalize_outside_channels
 check_placement -verbose
 
 # repaired cells move some routes

@@ -45,6 +45,15 @@ puts "placement: $channels macro channels capped at $channel_max_density%"
 foreach region $plain_channels {
     create_blockage -region $region
 }
+# Channels with rows for repeaters: the placer must leave them empty, but
+# the taps in them stand under a soft keep-out only, so they are made soft
+# once the cells are placed.
+set repeater_blockages {}
+if {[info exists repeater_channels]} {
+    foreach region $repeater_channels {
+        lappend repeater_blockages [create_blockage -region $region]
+    }
+}
 
 # Registers that face a port directly are kept in a region near their pins,
 # since the port budget leaves them only a short wire.
@@ -125,6 +134,9 @@ set scan_enable [find_scan_enable]
 $scan_enable setDoNotTouch 1
 global_placement -timing_driven -density $place_density
 $scan_enable setDoNotTouch 0
+foreach blockage $repeater_blockages {
+    $blockage setSoft
+}
 build_enable_tree $scan_enable {*}$scan_enable_tree
 
 # Every port gets its own buffer at the pin, so that the long wires behind

@@ -8,7 +8,7 @@ set block [ord::get_db_block]
 
 estimate_parasitics -placement
 repair_design -case_ports -max_wire_length $max_wire_length
-detailed_placement
+legalize_outside_channels
 
 # Setup repair on legal places, in every mode, so that wires moved by
 # legalization are seen; the few ends that no sizing reaches (ports read by
@@ -16,8 +16,9 @@ detailed_placement
 estimate_parasitics -placement
 set_opt_config -close_reachable 1
 repair_timing -setup
-detailed_placement
+legalize_outside_channels
 improve_placement
+legalize_outside_channels
 check_placement -verbose
 
 save_checkpoint 8_detail_place

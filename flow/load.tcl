@@ -132,3 +132,47 @@ proc remove_idle_buffers {} {
     }
     return $removed
 }
+
+# Repair moves cells along late paths, into the rows of the repeater
+# channels too. Cells other than repeaters go back to the spine's edge
+# before legalization; returns how many moved.
+proc evict_channel_logic {} {
+    if {![info exists ::repeater_channels]} {
+        return 0
+    }
+    set block [ord::get_db_block]
+    set moved 0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || [$inst isFixed] || [regexp {^(BUF|INV|TIE|TAPCELL|FILLER)} [$master getName]]} {
+            continue
+        }
+        lassign [$inst getLocation] x y
+        foreach region $::repeater_channels {
+            lassign $region x0 y0 x1 y1
+            if {$x >= [dbu $x0] && $x < [dbu $x1] && $y >= [dbu $y0] && $y < [dbu $y1]} {
+                if {[dbu $x1] <= [dbu $::spine_left]} {
+                    set x [dbu [expr {$::spine_left + 0.5}]]
+                } else {
+                    set x [expr {[dbu [expr {$::spine_right - 0.5}]] - [$master getWidth]}]
+                }
+                $inst setLocation $x $y
+                incr moved
+                break
+            }
+        }
+    }
+    return $moved
+}
+
+# Legalization that keeps the repeater channels to repeaters: a second round
+# takes out the few cells that the first put back into them
+proc legalize_outside_channels {} {
+    set moved [evict_channel_logic]
+    detailed_placement
+    set again [evict_channel_logic]
+    if {$again > 0} {
+        detailed_placement
+    }
+    puts "channels: $moved cells moved back to the spine, then $again"
+}

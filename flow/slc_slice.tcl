@@ -29,10 +29,11 @@ set site asap7sc7p5t
 set tap_cell TAPCELL_ASAP7_75t_R
 set tap_distance 25
 set row_halo 1.0
-# row pieces narrower or lower than this are dropped, which empties the
-# plain channels beside the banks
+# Row pieces narrower or lower than this are dropped, which empties the
+# channels beside the banks. The 10 um of rows between the bank rows stay,
+# since the west pins' 360 um wires to the spine need repeaters there.
 set row_min_width 14.0
-set row_min_height 14.0
+set row_min_height 8.0
 set signal_layers M2-M7
 set top_routing_layer M7
 
@@ -76,7 +77,10 @@ set fixed_pins {}
 
 # power grid: rails and M5/M6 straps in the spine, M7 straps over the whole
 # die onto the banks' M6 straps, M8/M9 straps under a 50 um bump array whose
-# columns alternate between VDD and VSS
+# columns alternate between VDD and VSS. Each bump feeds the grid where an
+# M8 strap of its net crosses its M9 column, and with one M8 strap a net
+# every 50 um that strap took 80% of the drop (runs, record 010), so M8,
+# which carries no signals, has five straps a net every 50 um.
 set grid_pin_layer M9
 set rail_width 0.018
 set bump_pitch 50.0
@@ -86,7 +90,7 @@ set core_straps [list \
     M5 {width 0.12 spacing 0.072 pitch 2.16 offset 1.5 options {}} \
     M6 {width 0.288 spacing 0.096 pitch 4.32 offset 1.5 options {}} \
     M7 {width 0.544 spacing 4.856 pitch 10.8 offset 2.0 options {}} \
-    M8 [list width 1.6 spacing [expr {$bump_pitch / 2 - 1.6}] pitch $bump_pitch offset [expr {$bump_origin - 0.8}] options {}] \
+    M8 [list width 1.6 spacing [expr {$bump_pitch / 10 - 1.6}] pitch [expr {$bump_pitch / 5}] offset [expr {$bump_origin - 0.8}] options {}] \
     M9 [list width 1.6 spacing [expr {$bump_pitch - 1.6}] pitch [expr {2 * $bump_pitch}] offset [expr {$bump_origin - 0.8}] options {}]]
 # resistance per um of the extraction rules
 set upper_layer_resistance {M8 8.4e-3 M9 8.9e-3}
@@ -111,14 +115,21 @@ set port_register_regions [list \
 # among their pins. The rows run on through the gaps, so each gap's channel
 # stops 0.5 um short of the bank's halo to leave the rows' end caps outside.
 set end_cap_room [expr {$row_halo + 0.5}]
+set row_channel_bottom [expr {$edge_gap + $bank_height}]
+set row_channel_top [expr {$row_channel_bottom + $row_channel}]
 set plain_channels [list \
-    [list 0 0 $west_channel $die_height] \
+    [list 0 0 $west_channel $row_channel_bottom] \
+    [list 0 $row_channel_top $west_channel $die_height] \
     [list [expr {$west_channel + $bank_width + $end_cap_room}] 0 $spine_left $die_height] \
-    [list $spine_right 0 [expr {$spine_right + $spine_gap - $end_cap_room}] $die_height] \
-    [list $west_channel [expr {$edge_gap + $bank_height}] \
-        [expr {$west_channel + $bank_width}] [expr {$edge_gap + $bank_height + $row_channel}]] \
-    [list [expr {$spine_right + $spine_gap}] [expr {$edge_gap + $bank_height}] \
-        [expr {$die_width - $edge_gap}] [expr {$edge_gap + $bank_height + $row_channel}]]]
+    [list $spine_right 0 [expr {$spine_right + $spine_gap - $end_cap_room}] $die_height]]
+# The channels between the bank rows have rows of their own, since the west
+# pins' wires cross the west one to the spine and need repeaters there. The
+# placer keeps out of them. Afterwards their keep-outs are soft, so that
+# repeaters, taps and end caps may stand there, and each legalization moves
+# any other cell back to the spine.
+set repeater_channels [list \
+    [list 0 $row_channel_bottom [expr {$west_channel + $bank_width}] $row_channel_top] \
+    [list [expr {$spine_right + $spine_gap}] $row_channel_bottom $die_width $row_channel_top]]
 
 # scan: the core and AXI trees are one group; the test clock generator
 # stays out of the chains
@@ -169,6 +180,15 @@ set gate_delay_cell BUFx2_ASAP7_75t_R
 # functional paths.
 set chain_tree_levels 1
 set sram_clock_pins {clk rclk wclk}
+# block input pins that get delay cells of their own for hold after the tree:
+# the banks' scan inputs, with the cell, its delay in ps at the slow corner,
+# the cells added a pin in each round, the rounds and the hold to reach (ps)
+set hold_padded_pins {scan_in*}
+set hold_pad_cell BUFx2_ASAP7_75t_R
+set hold_pad_delay 16
+set hold_pad_margin 30
+set hold_pad_step 4
+set hold_pad_rounds 6
 # hold margin of the repairs, in ps
 set hold_margin 5
 
@@ -177,6 +197,8 @@ set hold_margin 5
 # top keeps the full capacity.
 set clock_layers M4-M7
 set routing_adjustment 0.0
+# slews are repaired again on routed wires, after the timing repairs
+set routed_slew_repair 1
 
 # every row gap gets plain fill; decap cells would have to be placed ahead of routing
 set fill_cells {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}

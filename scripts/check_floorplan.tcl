@@ -138,7 +138,7 @@ if {[dict exists $macro_roles data]} {
 }
 
 # keep-outs: no cell within the row halo of a macro, and in a plain channel
-# only repeaters, taps and fill
+# only repeaters, taps, fill and the tie cells of constant ports
 set keep_outs {}
 foreach inst $macros {
     set box [$inst getBBox]
@@ -147,7 +147,11 @@ foreach inst $macros {
         [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
 }
 set channels {}
-foreach region $plain_channels {
+set channel_regions $plain_channels
+if {[info exists repeater_channels]} {
+    set channel_regions [concat $channel_regions $repeater_channels]
+}
+foreach region $channel_regions {
     lassign $region x0 y0 x1 y1
     lappend channels [list [expr {round($x0 * $units)}] [expr {round($y0 * $units)}] \
         [expr {round($x1 * $units)}] [expr {round($y1 * $units)}]]
@@ -164,7 +168,7 @@ proc overlaps {box zones} {
 set intruders {}
 foreach inst $cells {
     set box [$inst getBBox]
-    set repeater [regexp {^(BUF|INV|CKINV|HB|TAPCELL|FILLER)} [[$inst getMaster] getName]]
+    set repeater [regexp {^(BUF|INV|CKINV|HB|TIE|TAPCELL|FILLER)} [[$inst getMaster] getName]]
     if {[overlaps $box $keep_outs] || (!$repeater && [overlaps $box $channels])} {
         lappend intruders [$inst getName]
     }
