@@ -430,9 +430,103 @@ if {[info exists scan_enable_root_buffer]} {
     estimate_parasitics -placement
 }
 
+# Hold delay in front of block input pins. A block's timing view asks for
+# hold at its scan inputs of nearly the block's own clock latency (about
+# 280 ps at the slow corner), and the repair's buffers stop short of it
+# (runs, record 010). These paths have a shift period of setup to spare, so
+# each pin gets a chain of delay cells of its own, as long as its hold
+# needs and its setup allows, in rounds of a few cells. The margin is wider
+# than the repair's, since the placement's wire estimate is rough here.
+proc pin_slack {pin side} {
+    set worst ""
+    foreach scene [get_scenes *] {
+        foreach path [find_timing_paths -to $pin -scenes $scene -path_delay $side -group_path_count 1] {
+            set slack [get_property $path slack]
+            if {$worst eq "" || $slack < $worst} {
+                set worst $slack
+            }
+        }
+    }
+    return $worst
+}
+
+proc pad_pin_for_hold {iterm count} {
+    set block [ord::get_db_block]
+    set inst [$iterm getInst]
+    set box [$iterm getBBox]
+    set location [list [$box xMin] [$box yMin]]
+    set base [string map {[ _ ] _ . _} "[$inst getName]_[[$iterm getMTerm] getName]"]
+    for {set k 0} {$k < $count} {incr k} {
+        set index 0
+        while {[$block findInst ${base}_hold_$index] ne "NULL"} {
+            incr index
+        }
+        set name ${base}_hold_$index
+        set delay [odb::dbInst_create $block [[ord::get_db] findMaster $::hold_pad_cell] $name]
+        set net [odb::dbNet_create $block ${name}_net]
+        [$delay findITerm A] connect [$iterm getNet]
+        [$delay findITerm Y] connect $net
+        $iterm disconnect
+        $iterm connect $net
+        $delay setLocation {*}$location
+        $delay setPlacementStatus PLACED
+        $delay setDoNotTouch 1
+    }
+}
+
+if {[info exists hold_padded_pins]} {
+    set pins {}
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock] || [regexp $sram_masters [[$inst getMaster] getName]]} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getNet] ne "NULL" && [string match $hold_padded_pins [[$iterm getMTerm] getName]]} {
+                lappend pins $iterm
+            }
+        }
+    }
+    set total 0
+    for {set round 0} {$round < $hold_pad_rounds} {incr round} {
+        estimate_parasitics -placement
+        set padded 0
+        set cells 0
+        foreach iterm $pins {
+            set name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+            set hold [pin_slack [get_pins $name] min]
+            if {$hold eq "" || $hold >= $hold_pad_margin} {
+                continue
+            }
+            set setup [pin_slack [get_pins $name] max]
+            set count [expr {min($hold_pad_step, int(ceil(($hold_pad_margin - $hold) / $hold_pad_delay)))}]
+            if {$setup ne "" && $setup < $hold_pad_margin + $count * 2 * $hold_pad_delay} {
+                continue
+            }
+            pad_pin_for_hold $iterm $count
+            incr padded
+            incr cells $count
+        }
+        incr total $cells
+        puts "hold pads: round $round, $cells delay cells in front of $padded block pins"
+        if {$padded == 0} {
+            break
+        }
+    }
+    estimate_parasitics -placement
+    set worst_hold ""
+    foreach iterm $pins {
+        set hold [pin_slack [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] min]
+        if {$hold ne "" && ($worst_hold eq "" || $hold < $worst_hold)} {
+            set worst_hold $hold
+        }
+    }
+    puts [format "hold pads: %d delay cells at %d block pins, worst hold there %.1f ps" $total [llength $pins] $worst_hold]
+    detailed_placement
+}
+
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
-detailed_placement
+legalize_outside_channels
 check_placement -verbose
 
 estimate_parasitics -placement
