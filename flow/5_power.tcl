@@ -68,6 +68,13 @@ if {[info exists bump_pitch]} {
             }
         }
     }
+    set lowest_strap ""
+    foreach strap [dict get $straps M8] {
+        set y [lindex $strap 1]
+        if {$lowest_strap eq "" || $y < $lowest_strap} {
+            set lowest_strap $y
+        }
+    }
     set sites [open $build/bumps.txt w]
     puts $sites "# net layer x y (um)"
     set die [$block getDieArea]
@@ -82,10 +89,12 @@ if {[info exists bump_pitch]} {
         if {$net eq ""} {
             continue
         }
+        # bump rows lie every half bump pitch from the lowest M8 strap
         set rows {}
         foreach strap [dict get $straps M8] {
             lassign $strap strap_net y
-            if {$strap_net eq $net && $y ni $rows} {
+            set phase [expr {fmod($y - $lowest_strap + 0.25 * $bump_pitch, 0.5 * $bump_pitch) - 0.25 * $bump_pitch}]
+            if {$strap_net eq $net && abs($phase) < 0.01 && $y ni $rows} {
                 lappend rows $y
             }
         }
