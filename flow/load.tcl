@@ -134,8 +134,8 @@ proc remove_idle_buffers {} {
 }
 
 # Repair moves cells along late paths, into the rows of the repeater
-# channels too. Cells other than repeaters go back to the spine's edge
-# before legalization; returns how many moved.
+# channels too. Cells other than repeaters that reach into a channel go back
+# to the spine's edge before legalization; returns how many moved.
 proc evict_channel_logic {} {
     if {![info exists ::repeater_channels]} {
         return 0
@@ -147,10 +147,11 @@ proc evict_channel_logic {} {
         if {[$master isBlock] || [$inst isFixed] || [regexp {^(BUF|INV|TIE|TAPCELL|FILLER)} [$master getName]]} {
             continue
         }
-        lassign [$inst getLocation] x y
+        set box [$inst getBBox]
+        set y [$box yMin]
         foreach region $::repeater_channels {
             lassign $region x0 y0 x1 y1
-            if {$x >= [dbu $x0] && $x < [dbu $x1] && $y >= [dbu $y0] && $y < [dbu $y1]} {
+            if {[$box xMax] > [dbu $x0] && [$box xMin] < [dbu $x1] && [$box yMax] > [dbu $y0] && [$box yMin] < [dbu $y1]} {
                 if {[dbu $x1] <= [dbu $::spine_left]} {
                     set x [dbu [expr {$::spine_left + 0.5}]]
                 } else {
