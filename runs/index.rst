@@ -145,6 +145,15 @@ tracks in the congestion estimate, and DRC counts the router's violations.
      - 0
      - 0
      - 18,139
+   * - 011
+     - top
+     - GDS (timing on extracted wires)
+     - -172.7
+     - not read
+     - -2.7 (shift, fast)
+     - 0
+     - 0
+     - not read
 
 The models, the bench and the netlist simulations are described with their
 figures in the verification plan. The records, one file each in this folder,
@@ -159,3 +168,4 @@ named by their number:
 - 007: Top routing, bank pin edges and spine gaps
 - 008: Clock trees balanced across the hierarchy, first full pass
 - 009: Rewired scan chain ends at the top, and the top's whole sign-off
+- 010: Repeaters in the west channel, hold delay at the banks' scan inputs

@@ -11,7 +11,13 @@ staggered-shift scan. There are 123 SRAMs.
 
 ![Routed top: four banks either side of the spine](doc/images/slc_slice_routed.png)
 
-The design is **not signed off**. Both levels are routed to a GDS with no
+The design is **not signed off**. Latest top layout: run 011 (flow of commit
+`58e7aa7`, record 010), with rows and repeaters in the west channel, hold
+delay at the banks' scan inputs and a denser M8 grid. On the layout of run
+010 the sign-off IR (VDD 1.07%, VSS 1.36%) and electrical groups now pass,
+and hold is met in shift. Func setup misses by 172.7 ps (flow gate, run 011),
+led by the bank outputs into the egress skid buffers. The figures below
+that name run 009 are of the earlier layout. Both levels are routed to a GDS with no
 router violation, and both final netlists are proved equal to their RTL. The
 bank's whole sign-off run ends SIGNOFF FAIL with 25 groups passed and two
 failed: clocks (clock-pin slew at typical 83.9 ps against 60 ps) and
@@ -48,8 +54,8 @@ estimates.
 | scan chains | at most 1,000 flops | 25 a bank (953 and 954), 26 at the top (912 and 913) | netlist shift simulation |
 | bank setup / hold, slow corner | positive | func +19.8 / +19.0, shift +2,735 / +19.0, capture +239.2 / +19.0 ps | `make check-flow` |
 | bank setup / hold, fast corner | positive | func +183.8 / +8.0, shift +2,995 / +8.0, capture +400.2 / +8.0 ps | `make check-flow` |
-| top setup / hold, slow corner | positive | func -122.3 / +20.0, shift +23.8 / -123.5, capture +23.8 / +4.9 ps | `make check-flow` |
-| top setup / hold, fast corner | positive | func +66.2 / +1.9, shift +452.2 / -37.9, capture +224.1 / -15.9 ps | `make check-flow` |
+| top setup / hold, slow corner | positive | run 011: func -172.7 / +15.5, shift +62.3 / +4.7, capture -41.2 / +4.7 ps | `make check-flow` |
+| top setup / hold, fast corner | positive | run 011: func +96.6 / +5.7, shift +440.4 / -2.7, capture +192.3 / -2.7 ps | `make check-flow` |
 | flat timing of the slice, setup / hold | positive | func -132.8 / +19.0 slow, +64.1 / +2.5 fast; shift +22.0 / +2.9 slow, +452.2 / -12.3 fast; capture +22.0 / +0.8 slow, +221.6 / -9.9 fast (ps) | `make flat-timing` |
 | core clock skew | at most 120 ps | bank 71.4 / 67.8 ps, top 202.3 / 113.6 ps (slow / fast) | `make check-skew` |
 | router violations, bank / top | 0 | 0 / 0 | detailed routing and fill |
@@ -65,7 +71,7 @@ estimates.
 | bank whole sign-off | SIGNOFF PASS | FAIL: 25 groups passed, clocks and electrical failed; setup +22.8 ps, hold +8.0 ps, 128.2 mW | `signoff run signoff/slc_bank.toml`, `runs/signoff.csv` |
 | top whole sign-off | SIGNOFF PASS | run 009: 17 groups pass so far, among them structure, equiv, rtl, gatesim, crossings, power, LVS and grid; slack, electrical, IR and mutants fail (func setup -123.3 ps, shift hold -91.9 ps, 240 slews over 320 ps, VDD drop 2.59%); DRC not finished (stopped after 381 windows) | `signoff run signoff/slc_slice.toml` |
 | coverage, lines and branches | 90% each | sign-off coverage passes at both levels | sign-off coverage check |
-| mutants, top | 26 of 30, 14 of 20 in control | 22 of 30, 9 of 20 (run 005) | sign-off mutants |
+| mutants, top / bank | 26 of 30, 14 of 20 in control | top 26 of 30, 14 of 20; bank 27 of 30, 18 of 20 (bench of commit `99b6558`) | sign-off mutants |
 
 Layout pictures and IR maps are in `doc/images/`, drawn from the layout of
 run 008, which differs from run 009 only in the wiring of six scan chain ends.
