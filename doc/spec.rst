@@ -381,16 +381,6 @@ credits the mesh can keep sending one request per cycle as long as each credit
 comes back within 12 cycles of the request that spent it, of which the slice
 takes about 3. The throughput run is what confirms the depth.
 
-An empty skid buffer passes a bank's transfer straight to its row stage, so the
-row's grants depend on the bank's ``out_valid`` and ``out_kind`` late in the
-cycle. To keep those grants off the wide load enables, a skid buffer's two
-entries form a ring whose free entry loads the bank's out bus in every cycle
-in which the buffer is not full, and a row register loads in every cycle in
-which it is free. Entries and registers loaded this way without a transfer are
-not valid, and their contents are never used. The two ``mem_`` output queues
-keep their oldest entry in a head register that drives the pins directly, and
-only that register's load enable sees the port's ready input.
-
 Errors
 ------
 

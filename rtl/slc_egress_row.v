@@ -90,21 +90,17 @@ module slc_egress_row (
         end
     end
 
-    // Row registers. The header and data load whenever the register is free, granted or not,
-    // because the grants settle late in the cycle behind the banks' out valids. A register that
-    // loads without a grant is not valid, so its contents are never used.
+    // Row registers
     always @(posedge clk) begin
-        if (response_free) begin
+        if (response_grant0 || response_grant1) begin
             response_hdr  <= response_grant1 ? head_hdr[1][31:0] : head_hdr[0][31:0];
             response_data <= response_grant1 ? head_data[1] : head_data[0];
         end
         if (memory_grant0 || memory_grant1) begin
             memory_write <= memory_grant1 ? (head_kind[1] == 2'd2) : (head_kind[0] == 2'd2);
             memory_side  <= memory_grant1;
-        end
-        if (memory_free) begin
-            memory_hdr  <= memory_grant1 ? head_hdr[1] : head_hdr[0];
-            memory_data <= memory_grant1 ? head_data[1] : head_data[0];
+            memory_hdr   <= memory_grant1 ? head_hdr[1] : head_hdr[0];
+            memory_data  <= memory_grant1 ? head_data[1] : head_data[0];
         end
     end
 

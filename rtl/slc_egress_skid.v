@@ -1,7 +1,4 @@
-// Two-entry skid buffer on one bank's out path, with a registered ready. The two entries form a
-// ring with a write pointer and a read pointer. The free entry at the write pointer loads the
-// bank's out bus in every cycle in which the buffer is not full, whether or not a transfer arrives,
-// so the 571 load enables come from registers and not from the bank's late out valid.
+// Two-entry skid buffer on one bank's out path, with a registered ready
 module slc_egress_skid (
     input  wire         clk,
     input  wire         rst_n,
@@ -23,23 +20,20 @@ module slc_egress_skid (
 
     localparam WIDTH = 2 + 57 + 512;
 
-    // Occupancy: held0 with one entry or more, held1 with two
-    reg held0;
-    reg held1;
-
-    reg             write_slot;
-    reg             read_slot;
+    // Held entries, slot0 is the older one
+    reg             held0;
+    reg             held1;
     reg [WIDTH-1:0] slot0;
     reg [WIDTH-1:0] slot1;
 
     wire             arrive   = in_valid && in_ready;
     wire [WIDTH-1:0] incoming = {in_kind, in_hdr, in_data};
-    wire [WIDTH-1:0] oldest   = read_slot ? slot1 : slot0;
 
     // An empty buffer passes the bank's transfer straight through
     assign head_valid = held0 || arrive;
-    assign {head_kind, head_hdr, head_data} = held0 ? oldest : incoming;
+    assign {head_kind, head_hdr, head_data} = held0 ? slot0 : incoming;
 
+    // Occupancy
     reg held0_next;
     reg held1_next;
 
@@ -56,34 +50,32 @@ module slc_egress_skid (
         end
     end
 
-    // A transfer taken in its own cycle is never stored
-    wire stored = arrive && (held0 || !head_take);
-    wire popped = held0 && head_take;
-
     // The bank may transfer in the cycle after ready was computed, so ready stays high while at
     // most one entry is held.
     always @(posedge clk) begin
         if (!rst_n) begin
-            held0      <= 1'b0;
-            held1      <= 1'b0;
-            in_ready   <= 1'b0;
-            write_slot <= 1'b0;
-            read_slot  <= 1'b0;
+            held0    <= 1'b0;
+            held1    <= 1'b0;
+            in_ready <= 1'b0;
         end else begin
-            held0      <= held0_next;
-            held1      <= held1_next;
-            in_ready   <= !held1_next;
-            write_slot <= write_slot ^ stored;
-            read_slot  <= read_slot ^ popped;
+            held0    <= held0_next;
+            held1    <= held1_next;
+            in_ready <= !held1_next;
         end
     end
 
-    // Entries
     always @(posedge clk) begin
-        if (!held1 && !write_slot)
-            slot0 <= incoming;
-        if (!held1 && write_slot)
-            slot1 <= incoming;
+        if (!held0) begin
+            if (arrive)
+                slot0 <= incoming;
+        end else if (!held1) begin
+            if (head_take && arrive)
+                slot0 <= incoming;
+            else if (arrive)
+                slot1 <= incoming;
+        end else if (head_take) begin
+            slot0 <= slot1;
+        end
     end
 
     assign busy = held0;

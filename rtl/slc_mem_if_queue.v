@@ -14,25 +14,47 @@ module slc_mem_if_queue #(
     input  wire             out_ready
 );
 
-    // The oldest entry stands in the head register, which drives the port directly, and a second
-    // entry waits in the spare register. Only the head's load enable sees the ready pin. The spare
-    // loads the pushing side's bus whenever it is free, and room is taken from the registers alone,
-    // so the pin never reaches the pushing side.
     reg             held0;
     reg             held1;
-    reg [WIDTH-1:0] head;
-    reg [WIDTH-1:0] spare;
+    reg             write_pointer;
+    reg [WIDTH-1:0] slot0;
+    reg [WIDTH-1:0] slot1;
 
+    // The ready pin only moves the read pointer copies, so it never drives the wide slot enables. Room is
+    // taken from the registers alone, so the pin never reaches the pushing side either.
     wire pop = held0 && out_ready;
 
     assign room      = !held1;
     assign out_valid = held0;
-    assign out_data  = head;
+
+    // Output select in copies
+    // The pins have only a third of the period, so each copy of the read
+    // pointer selects 32 bits rather than one flop driving every output mux.
+    localparam COPIES = (WIDTH + 31) / 32;
+
+    reg [COPIES-1:0] read_copy;
+
+    always @(posedge clk) begin
+        if (!rst_n)
+            read_copy <= {COPIES{1'b0}};
+        else if (pop)
+            read_copy <= ~read_copy;
+    end
+
+    genvar part;
+    generate
+        for (part = 0; part < COPIES; part = part + 1) begin : g_select
+            localparam LOW  = 32 * part;
+            localparam HIGH = (LOW + 31 < WIDTH) ? LOW + 31 : WIDTH - 1;
+            assign out_data[HIGH:LOW] = read_copy[part] ? slot1[HIGH:LOW] : slot0[HIGH:LOW];
+        end
+    endgenerate
 
     always @(posedge clk) begin
         if (!rst_n) begin
-            held0 <= 1'b0;
-            held1 <= 1'b0;
+            held0         <= 1'b0;
+            held1         <= 1'b0;
+            write_pointer <= 1'b0;
         end else begin
             if (!held0) begin
                 held0 <= push;
@@ -42,15 +64,16 @@ module slc_mem_if_queue #(
             end else if (pop) begin
                 held1 <= 1'b0;
             end
+            if (push)
+                write_pointer <= !write_pointer;
         end
     end
 
-    // An empty or emptied head takes the spare first, else the pushed entry
     always @(posedge clk) begin
-        if (!held0 || pop)
-            head <= held1 ? spare : push_data;
-        if (!held1)
-            spare <= push_data;
+        if (push && !write_pointer)
+            slot0 <= push_data;
+        if (push && write_pointer)
+            slot1 <= push_data;
     end
 
 endmodule
