@@ -154,6 +154,33 @@ tracks in the congestion estimate, and DRC counts the router's violations.
      - 0
      - 0
      - not read
+   * - 012
+     - top
+     - clock tree, stopped
+     - -0.0
+     - -0.0
+     - -522.4 (shift)
+     - not routed
+     - not routed
+     - not read
+   * - 013
+     - top
+     - clock tree, stopped
+     - -227.3
+     - -142.8
+     - +11.8
+     - not routed
+     - not routed
+     - not read
+   * - 014
+     - top
+     - GDS (timing on extracted wires)
+     - -217.4
+     - -125.6
+     - -31.4 (shift)
+     - 6 edges (first pass)
+     - 15,917
+     - not read
 
 The models, the bench and the netlist simulations are described with their
 figures in the verification plan. The records, one file each in this folder,
@@ -169,3 +196,4 @@ named by their number:
 - 008: Clock trees balanced across the hierarchy, first full pass
 - 009: Rewired scan chain ends at the top, and the top's whole sign-off
 - 010: Repeaters in the west channel, hold delay at the banks' scan inputs
+- 011: Egress load enables from registers, backed out (runs 012 to 014)
