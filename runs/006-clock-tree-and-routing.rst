@@ -10,14 +10,14 @@ Bank
 Setup and hold worst slack in ps (TNS where it is not 0), every mode at the
 slow and fast corners, from ``build/slc_bank/timing_modes.rpt``:
 
-============== ================= ============== ============= ============== ============= ==============
-stage          func slow         func fast      shift slow    shift fast     capture slow  capture fast
-============== ================= ============== ============= ============== ============= ==============
-placement      +55.2 / -9.2      +217.6 / -10.8 +2965 / -9.2  +3100 / -10.8  +298.3 / -9.2 +434 / -10.8
-clock tree     +5.7 / +18.4      +186.8 / +6.5  +2911 / +18.4 +3071 / +6.5   +244.8 / +18.4 +404.5 / +6.5
-global route   -27.0 / +19.1     +129.6 / +7.0  +2860 / +19.1 +3012 / +7.0   +193.6 / +19.1 +346 / +7.0
-routed         -2.5 / +14.0      +158.7 / +7.1  +2880 / +14.0 +3042 / +7.1   +213.9 / +14.0 +375.1 / +7.1
-============== ================= ============== ============= ============== ============= ==============
+============ ============= ============== ============= ============= ============== =============
+stage        func slow     func fast      shift slow    shift fast    capture slow   capture fast
+============ ============= ============== ============= ============= ============== =============
+placement    +55.2 / -9.2  +217.6 / -10.8 +2965 / -9.2  +3100 / -10.8 +298.3 / -9.2  +434 / -10.8
+clock tree   +5.7 / +18.4  +186.8 / +6.5  +2911 / +18.4 +3071 / +6.5  +244.8 / +18.4 +404.5 / +6.5
+global route -27.0 / +19.1 +129.6 / +7.0  +2860 / +19.1 +3012 / +7.0  +193.6 / +19.1 +346 / +7.0
+routed       -2.5 / +14.0  +158.7 / +7.1  +2880 / +14.0 +3042 / +7.1  +213.9 / +14.0 +375.1 / +7.1
+============ ============= ============== ============= ============= ============== =============
 
 The one routed setup miss is ``cmd_req[55]`` to its edge register against the
 450 ps spine budget. The router left 0 violations after detailed routing and
@@ -44,12 +44,12 @@ final netlist is proved equal to the RTL with scan held off.
 Top
 ---
 
-============== ================= ============== ============= ============== ============= ==============
-stage          func slow         func fast      shift slow    shift fast     capture slow  capture fast
-============== ================= ============== ============= ============== ============= ==============
-placement      +28.5 / +23.5     +112.9 / +6.1  -357.5 / +23.5 +333.9 / +6.1 -357.5 / +23.5 +273.3 / +6.1
-clock tree     -66.2 / -33.0     +58.4 / -33.7  -70.0 / -230.7 +329.8 / -118.7 -220.8 / -231.5 +100.6 / -119.8
-============== ================= ============== ============= ============== ============= ==============
+========== ============= ============= ============== =============== =============== ===============
+stage      func slow     func fast     shift slow     shift fast      capture slow    capture fast
+========== ============= ============= ============== =============== =============== ===============
+placement  +28.5 / +23.5 +112.9 / +6.1 -357.5 / +23.5 +333.9 / +6.1   -357.5 / +23.5  +273.3 / +6.1
+clock tree -66.2 / -33.0 +58.4 / -33.7 -70.0 / -230.7 +329.8 / -118.7 -220.8 / -231.5 +100.6 / -119.8
+========== ============= ============= ============== =============== =============== ===============
 
 Global route failed. With 20% of the capacity held back it left 27,060
 tracks of overflow, and with none held back 665 edges. The overflow lies along
