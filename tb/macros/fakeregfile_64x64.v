@@ -28,6 +28,8 @@ module fakeregfile_64x64 (
     string  fault_spec;
     integer position;
     integer dots;
+    string  plain_path;
+    bit     name_start;
 
     // The plusargs name this instance by its path below the design, which is
     // its full name less the bench and the design instance.
@@ -40,6 +42,20 @@ module fakeregfile_64x64 (
                 if (dots == 2)
                     instance_path = instance_path.substr(position + 1, instance_path.len() - 1);
             end
+
+        // A flattened netlist keeps a block or macro under an escaped name of
+        // u_ and its old name (\u_u_bank0 for u_bank0), so that prefix and the
+        // escapes are taken off each name of the path.
+        plain_path = "";
+        name_start = 1;
+        for (position = 0; position < instance_path.len(); position = position + 1)
+            if (instance_path[position] != "\\" && instance_path[position] != " ") begin
+                if (name_start && instance_path.substr(position, position + 3) == "u_u_")
+                    position = position + 2;
+                plain_path = {plain_path, instance_path.substr(position, position)};
+                name_start = instance_path[position] == ".";
+            end
+        instance_path = plain_path;
         if ($value$plusargs({"stuck_bit:", instance_path, "=%s"}, fault_spec))
             void'($sscanf(fault_spec, "%d,%d,%d", stuck_word, stuck_bit, stuck_value));
         if ($value$plusargs({"coupled_bit:", instance_path, "=%s"}, fault_spec))
