@@ -93,3 +93,50 @@ run          func slow, setup / hold     shift slow                  capture slo
 011          -172.7 / +15.5              +62.3 / +4.7                -41.2 / +4.7
 014          -217.4 / +11.3              +6.2 / -31.4                +5.0 / -31.4
 ============ =========================== =========================== ===========================
+
+Checks on the layout of run 011
+-------------------------------
+
+The project's own checks were run on run 011 at commit ``bd26d15``:
+
+================================== =========================================================
+check                              result
+================================== =========================================================
+flow gate, func slow / fast        -172.7 / +15.5, +96.6 / +5.7 ps
+flow gate, shift slow / fast       +62.3 / +4.7, +440.4 / -2.7 ps
+flow gate, capture slow / fast     -41.2 / +4.7, +192.3 / -2.7 ps
+flat timing, func slow / fast      -169.5 / -6.7, +89.2 / -1.4 ps (4,200 setup ends)
+flat timing, shift slow / fast     +62.3 / +12.6, +440.4 / +1.8 ps
+flat timing, capture slow / fast   -64.8 / -9.0, +205.3 / -13.8 ps (346 hold ends fast)
+core clock skew, slow / fast       161.2 / 111.3 ps (``in_entry`` to ``u_shadow.access``)
+top shift group skew               161.2 / 123.8 ps
+hold buffers, SLVT cells           6.30% of cell area, 24.71% of cells
+IR, shift workload                 VDD 7.25 mV (1.036%), VSS 5.59 mV (0.799%), passes
+IR, functional workload            VDD 31.00 mV (4.43%) at the bank terminals, 12.19 mV at
+                                   the top's own cells
+netlist simulations                126 chains shift, BIST and the reset check pass
+================================== =========================================================
+
+The functional IR script puts each bank's 199.65 mW at its supply terminal,
+so its worst figures are the banks' terminals. The sign-off IR check, which
+judges this workload, passed on run 010.
+
+A whole sign-off run on this layout was started at -j 3 and stopped after
+its placement group, since its DRC windows ran at about 2.4 a minute and
+would have needed over five hours. Until then size, structure, design,
+equivalence, coverage, RTL, bench, LVS, crossings and placement passed, and
+gatesim failed 18 of 24 items: the three runs with planted SRAM faults
+failed on both netlists, because the netlist simulation names every kept
+block and macro with an extra ``u_`` and the SRAM models did not find their
+faults. Commit ``bd26d15`` fixes the models, and gatesim then passed 24 of
+24. The remaining groups were run with ``--only`` on the same layout:
+lock, mutants (26 of 30, 14 of 20 in control logic), grid, power, macros,
+parasitics and corners passed, and DRC passed on all 775 windows with every
+marker in a rule that stock blocks break too. Slack failed (func setup
+-174.2 ps at SS over 3,859 ends from ``u_bank2/out_kind`` into the skid
+buffers, output setup -42.6 ps on ``mem_wb_data``, capture setup -85.4 ps
+from ``axi_arvalid``, capture hold -3.2 ps at FF into ``in_entry``), and
+electrical failed on 11 pins over the 320 ps slew limit at SS (worst
+``_113840_/Y`` at 345.0 ps). The IR, clocks, routing, SDC, constrained,
+exceptions, levels, goals, faults and record groups had not finished when
+the run was stopped for time.

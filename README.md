@@ -11,21 +11,25 @@ staggered-shift scan. There are 123 SRAMs.
 
 ![Routed top: four banks either side of the spine](doc/images/slc_slice_routed.png)
 
-The design is **not signed off**. Latest top layout: run 011 (flow of commit
-`58e7aa7`, record 010), with rows and repeaters in the west channel, hold
-delay at the banks' scan inputs and a denser M8 grid. On the layout of run
-010 the sign-off IR (VDD 1.07%, VSS 1.36%) and electrical groups now pass,
-and hold is met in shift. Func setup misses by 172.7 ps (flow gate, run 011),
-led by the bank outputs into the egress skid buffers. The figures below
-that name run 009 are of the earlier layout. Both levels are routed to a GDS with no
-router violation, and both final netlists are proved equal to their RTL. The
-bank's whole sign-off run ends SIGNOFF FAIL with 25 groups passed and two
-failed: clocks (clock-pin slew at typical 83.9 ps against 60 ps) and
-electrical (5 pins over the 320 ps slew limit). The top's whole run (run 009)
-passes 17 groups, among them structure, equivalence, gatesim, crossings,
-power and LVS. Its slack, electrical, IR and mutant checks fail, and its DRC
-was stopped before it finished. Its core clock skew misses too (see
-`signoff/pending`).
+The design is **not signed off**. The top's layout is run 011 (flow of
+commit `58e7aa7`, records 010 and 011), with rows and repeaters in the west
+channel, hold delay at the banks' scan inputs and a denser M8 grid. Func
+setup misses by 172.7 ps (flow gate, run 011), led by the bank outputs into
+the egress skid buffers, and the mesh input registers miss too. An RTL change
+that met the bank output paths was backed out, because hold at the top's
+input registers could then not be repaired (record 011). Both levels are
+routed to a GDS with no router violation, and both final netlists are proved
+equal to their RTL. The bank's whole sign-off run ends SIGNOFF FAIL with 25
+groups passed and two failed: clocks (clock-pin slew at typical 83.9 ps
+against 60 ps) and electrical (5 pins over the 320 ps slew limit). The top
+has not had a whole run in one piece on its final layout. Its groups, run in
+parts on run 011 (record 011), pass DRC (only rules that stock blocks break
+too), LVS, placement, grid, power, macros, corners, parasitics, crossings,
+equivalence, gatesim, bench, coverage and mutants. Slack fails (func setup
+-174.2 ps, capture setup -85.4 ps, capture hold -3.2 ps), and electrical fails
+on 11 slews over 320 ps. The IR, clocks, routing and SDC groups had not
+finished when the run was stopped for time.
+Open items are listed in `signoff/pending`.
 
 **RTL freeze** is declared at commit `13a215b`. Synthesized cell area: bank
 13,940 um2 of cells and 31,973 um2 of SRAMs, top 13,098 um2 of cells beside
@@ -37,10 +41,11 @@ finding or a failing test.
 
 ## Targets and results
 
-Layout figures come from the flow of commit `21bdced` (run 009), with the
-bench figures from the sign-off bench check of the same RTL. The bank's
-database of that flow is the same as in run 008, so its whole sign-off run
-of record 008 stands. Timing is worst
+Top layout figures come from run 011 (flow of commit `58e7aa7`, rebuilt
+from `e480792`), measured at commit `bd26d15` (record 011), and the bench
+figures from the sign-off bench check of the same RTL. The bank's database is
+the same as in run 008, so its figures and its whole sign-off run of record
+008 stand. Timing is worst
 slack on extracted wires with propagated clocks, 5% derates and 27 ps of
 setup uncertainty. Figures that rest on the SRAMs' typical-only views are
 estimates.
@@ -49,34 +54,33 @@ estimates.
 |---|---|---|---|
 | read hits, lines per 1,000 cycles | at least 970 | 991 | bench run workload, sign-off bench check |
 | read hit latency, core cycles | at most 12 | 12 (11 or 12 by slot phase) | bench run latency, sign-off bench check |
-| bench runs passing | 12 of 12 | 12 of 12 | sign-off bench check at both levels |
+| bench items passing | all | 15 of 15 at the bank, 17 of 17 at the top | sign-off bench check at both levels |
 | cells, bank / top | 60,000 / 38,000 planned | 88,622 / 86,277 (23,839 / 23,744 flops) | synthesis |
-| scan chains | at most 1,000 flops | 25 a bank (953 and 954), 26 at the top (912 and 913) | netlist shift simulation |
+| scan chains | at most 1,000 flops | 25 a bank (953 and 954), 26 at the top (23,738 flops) | netlist shift simulation |
 | bank setup / hold, slow corner | positive | func +19.8 / +19.0, shift +2,735 / +19.0, capture +239.2 / +19.0 ps | `make check-flow` |
 | bank setup / hold, fast corner | positive | func +183.8 / +8.0, shift +2,995 / +8.0, capture +400.2 / +8.0 ps | `make check-flow` |
 | top setup / hold, slow corner | positive | run 011: func -172.7 / +15.5, shift +62.3 / +4.7, capture -41.2 / +4.7 ps | `make check-flow` |
 | top setup / hold, fast corner | positive | run 011: func +96.6 / +5.7, shift +440.4 / -2.7, capture +192.3 / -2.7 ps | `make check-flow` |
-| flat timing of the slice, setup / hold | positive | func -132.8 / +19.0 slow, +64.1 / +2.5 fast; shift +22.0 / +2.9 slow, +452.2 / -12.3 fast; capture +22.0 / +0.8 slow, +221.6 / -9.9 fast (ps) | `make flat-timing` |
-| core clock skew | at most 120 ps | bank 71.4 / 67.8 ps, top 202.3 / 113.6 ps (slow / fast) | `make check-skew` |
+| flat timing of the slice, setup / hold | positive | func -169.5 / -6.7 slow, +89.2 / -1.4 fast; shift +62.3 / +12.6 slow, +440.4 / +1.8 fast; capture -64.8 / -9.0 slow, +205.3 / -13.8 fast (ps) | `make flat-timing` |
+| core clock skew | at most 120 ps | bank 71.4 / 67.8 ps, top and across the hierarchy 161.2 / 111.3 ps, top shift group 161.2 / 123.8 ps (slow / fast) | `make check-skew` |
 | router violations, bank / top | 0 | 0 / 0 | detailed routing and fill |
-| hold buffers | under 7% of cell area | bank 4.04%, top 6.16% | `make check-cells` |
-| SLVT cells | at most 32% | bank 5.64%, top 11.33% | `make check-cells` |
+| hold buffers | under 7% of cell area | bank 4.04%, top 6.30% | `make check-cells` |
+| SLVT cells | at most 32% | bank 5.64%, top 24.71% | `make check-cells` |
 | bank utilization | about 62% | 65.6% | `make check-cells` |
-| static IR, shift workload | bank 0.8%, top 1.6% | bank 0.100%, top VDD 2.36% (16.5 mV) | `make ir-drop`, fast corner |
-| static IR, functional workload | bank 0.8%, top 1.6% | bank 0.65%, top VDD 10.1% (70.7 mV) | `make ir-drop`; the bank's sign-off IR check passes |
+| static IR, shift workload | bank 0.8%, top 1.6% | bank 0.100%, top VDD 1.036% (7.25 mV), VSS 0.799% | `make ir-drop`, fast corner |
+| static IR, functional workload | bank 0.8%, top 1.6% | bank 0.65%; top VDD 4.43% (31.0 mV) at the bank terminals, 12.2 mV at the top's own cells; sign-off IR passed on run 010 (VDD 1.07%, VSS 1.36%), not finished on run 011 | `make ir-drop`, sign-off IR check |
 | staggered shift, every chain | all chains shift | 126 of 126 on the final netlists | `make scan-shift` |
 | no unknown control output after reset | none | none on the final netlists | `make xcheck` |
 | BIST on the final netlists | no failure | passes, no failing macro | `make bist-netlist` |
 | equivalence, final netlist | proved | bank and top proved | `make equivalence` |
 | bank whole sign-off | SIGNOFF PASS | FAIL: 25 groups passed, clocks and electrical failed; setup +22.8 ps, hold +8.0 ps, 128.2 mW | `signoff run signoff/slc_bank.toml`, `runs/signoff.csv` |
-| top whole sign-off | SIGNOFF PASS | run 009: 17 groups pass so far, among them structure, equiv, rtl, gatesim, crossings, power, LVS and grid; slack, electrical, IR and mutants fail (func setup -123.3 ps, shift hold -91.9 ps, 240 slews over 320 ps, VDD drop 2.59%); DRC not finished (stopped after 381 windows) | `signoff run signoff/slc_slice.toml` |
+| top sign-off, run 011 layout | SIGNOFF PASS | in parts: 19 groups pass, among them DRC, LVS, placement, grid, power, gatesim and equivalence; slack fails (func setup -174.2 ps, 3,859 ends), electrical fails (11 slews, worst 345 ps); IR, clocks, routing and SDC groups not finished | `signoff run signoff/slc_slice.toml` |
 | coverage, lines and branches | 90% each | sign-off coverage passes at both levels | sign-off coverage check |
-| mutants, top / bank | 26 of 30, 14 of 20 in control | top 26 of 30, 14 of 20; bank 27 of 30, 18 of 20 (bench of commit `99b6558`) | sign-off mutants |
+| mutants, top / bank | 26 of 30, 14 of 20 in control | top 26 of 30, 14 of 20 (commit `bd26d15`); bank 27 of 30, 18 of 20 (commit `99b6558`) | sign-off mutants |
 
-Layout pictures and IR maps are in `doc/images/`, drawn from the layout of
-run 008, which differs from run 009 only in the wiring of six scan chain ends.
-The runs with their diagnoses are in `runs/` (records 008 and 009 for these
-figures). Open items are listed in
+Layout pictures and IR maps are in `doc/images/`. The top's picture and IR
+maps are drawn from run 011, the bank's from run 008. The runs with their
+diagnoses are in `runs/` (records 008, 010 and 011 for these figures). Open items are listed in
 `signoff/pending`.
 
 ## Building and testing
