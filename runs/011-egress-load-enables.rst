@@ -119,7 +119,7 @@ netlist simulations                126 chains shift, BIST and the reset check pa
 
 The functional IR script puts each bank's 199.65 mW at its supply terminal,
 so its worst figures are the banks' terminals. The sign-off IR check, which
-judges this workload, passed on run 010.
+judges this workload, passes on run 011.
 
 A whole sign-off run on this layout was started at -j 3 and stopped after
 its placement group, since its DRC windows ran at about 2.4 a minute and
@@ -131,12 +131,12 @@ block and macro with an extra ``u_`` and the SRAM models did not find their
 faults. Commit ``bd26d15`` fixes the models, and gatesim then passed 24 of
 24. The remaining groups were run with ``--only`` on the same layout:
 lock, mutants (26 of 30, 14 of 20 in control logic), grid, power, macros,
-parasitics and corners passed, and DRC passed on all 775 windows with every
+parasitics, corners and IR (VDD 1.08%, VSS 1.37%) passed, and DRC passed on all 775 windows with every
 marker in a rule that stock blocks break too. Slack failed (func setup
 -174.2 ps at SS over 3,859 ends from ``u_bank2/out_kind`` into the skid
 buffers, output setup -42.6 ps on ``mem_wb_data``, capture setup -85.4 ps
 from ``axi_arvalid``, capture hold -3.2 ps at FF into ``in_entry``), and
 electrical failed on 11 pins over the 320 ps slew limit at SS (worst
-``_113840_/Y`` at 345.0 ps). The IR, clocks, routing, SDC, constrained,
+``_113840_/Y`` at 345.0 ps). The clocks, routing, SDC, constrained,
 exceptions, levels, goals, faults and record groups had not finished when
 the run was stopped for time.

@@ -27,8 +27,8 @@ parts on run 011 (record 011), pass DRC (only rules that stock blocks break
 too), LVS, placement, grid, power, macros, corners, parasitics, crossings,
 equivalence, gatesim, bench, coverage and mutants. Slack fails (func setup
 -174.2 ps, capture setup -85.4 ps, capture hold -3.2 ps), and electrical fails
-on 11 slews over 320 ps. The IR, clocks, routing and SDC groups had not
-finished when the run was stopped for time.
+on 11 slews over 320 ps. IR passes (VDD 1.08%, VSS 1.37%). The clocks,
+routing and SDC groups had not finished when the run was stopped for time.
 Open items are listed in `signoff/pending`.
 
 **RTL freeze** is declared at commit `13a215b`. Synthesized cell area: bank
@@ -68,13 +68,13 @@ estimates.
 | SLVT cells | at most 32% | bank 5.64%, top 24.71% | `make check-cells` |
 | bank utilization | about 62% | 65.6% | `make check-cells` |
 | static IR, shift workload | bank 0.8%, top 1.6% | bank 0.100%, top VDD 1.036% (7.25 mV), VSS 0.799% | `make ir-drop`, fast corner |
-| static IR, functional workload | bank 0.8%, top 1.6% | bank 0.65%; top VDD 4.43% (31.0 mV) at the bank terminals, 12.2 mV at the top's own cells; sign-off IR passed on run 010 (VDD 1.07%, VSS 1.36%), not finished on run 011 | `make ir-drop`, sign-off IR check |
+| static IR, functional workload | bank 0.8%, top 1.6% | bank 0.65%; top VDD 4.43% (31.0 mV) at the bank terminals, 12.2 mV at the top's own cells; sign-off IR passes on run 011 (VDD 1.08%, 7.54 mV; VSS 1.37%, 9.59 mV) | `make ir-drop`, sign-off IR check |
 | staggered shift, every chain | all chains shift | 126 of 126 on the final netlists | `make scan-shift` |
 | no unknown control output after reset | none | none on the final netlists | `make xcheck` |
 | BIST on the final netlists | no failure | passes, no failing macro | `make bist-netlist` |
 | equivalence, final netlist | proved | bank and top proved | `make equivalence` |
 | bank whole sign-off | SIGNOFF PASS | FAIL: 25 groups passed, clocks and electrical failed; setup +22.8 ps, hold +8.0 ps, 128.2 mW | `signoff run signoff/slc_bank.toml`, `runs/signoff.csv` |
-| top sign-off, run 011 layout | SIGNOFF PASS | in parts: 19 groups pass, among them DRC, LVS, placement, grid, power, gatesim and equivalence; slack fails (func setup -174.2 ps, 3,859 ends), electrical fails (11 slews, worst 345 ps); IR, clocks, routing and SDC groups not finished | `signoff run signoff/slc_slice.toml` |
+| top sign-off, run 011 layout | SIGNOFF PASS | in parts: 20 groups pass, among them DRC, LVS, IR, placement, grid, power, gatesim and equivalence; slack fails (func setup -174.2 ps, 3,859 ends), electrical fails (11 slews, worst 345 ps); clocks, routing and SDC groups not finished | `signoff run signoff/slc_slice.toml` |
 | coverage, lines and branches | 90% each | sign-off coverage passes at both levels | sign-off coverage check |
 | mutants, top / bank | 26 of 30, 14 of 20 in control | top 26 of 30, 14 of 20 (commit `bd26d15`); bank 27 of 30, 18 of 20 (commit `99b6558`) | sign-off mutants |
 
