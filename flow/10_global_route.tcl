@@ -13,9 +13,12 @@ estimate_parasitics -global_routing
 report_scenes
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
-# setup repair removes buffers without looking at the slew that it leaves
+# Setup repair removes buffers without looking at the slew that it leaves.
+# The routed wires' extraction gives slews up to about 10% above the global
+# route's estimate, so the repair aims below the limit by a margin (percent).
 if {[info exists routed_slew_repair] && $routed_slew_repair} {
-    repair_design -max_wire_length $max_wire_length
+    set slew_margin [expr {[info exists routed_slew_margin] ? $routed_slew_margin : 0}]
+    repair_design -max_wire_length $max_wire_length -slew_margin $slew_margin
 }
 legalize_outside_channels
 check_placement -verbose

@@ -197,8 +197,11 @@ set hold_margin 5
 # top keeps the full capacity.
 set clock_layers M4-M7
 set routing_adjustment 0.0
-# slews are repaired again on routed wires, after the timing repairs
+# Slews are repaired again on routed wires, after the timing repairs, 15%
+# below the limit: at 0%, 11 pins stayed over it after extraction, worst
+# 345.0 ps against 320 ps (runs, record 011).
 set routed_slew_repair 1
+set routed_slew_margin 15
 
 # every row gap gets plain fill; decap cells would have to be placed ahead of routing
 set fill_cells {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
