@@ -131,7 +131,7 @@ block and macro with an extra ``u_`` and the SRAM models did not find their
 faults. Commit ``bd26d15`` fixes the models, and gatesim then passed 24 of
 24. The remaining groups were run with ``--only`` on the same layout:
 lock, mutants (26 of 30, 14 of 20 in control logic), grid, power, macros,
-parasitics, corners and IR (VDD 1.08%, VSS 1.37%) passed, and DRC passed on all 775 windows with every
+parasitics, corners and IR (VDD 1.08%, VSS 1.37%) passed, and DRC passed on the 775 windows that it draws out of the die's 3,871, with every
 marker in a rule that stock blocks break too. Slack failed (func setup
 -174.2 ps at SS over 3,859 ends from ``u_bank2/out_kind`` into the skid
 buffers, output setup -42.6 ps on ``mem_wb_data``, capture setup -85.4 ps

@@ -181,6 +181,15 @@ tracks in the congestion estimate, and DRC counts the router's violations.
      - 6 edges (first pass)
      - 15,917
      - not read
+   * - 015
+     - top
+     - GDS (timing on extracted wires)
+     - -181.9
+     - -110.0
+     - -1.6 (shift and capture)
+     - 3 edges (after repair)
+     - 0
+     - not read
 
 The models, the bench and the netlist simulations are described with their
 figures in the verification plan. The records, one file each in this folder,
@@ -197,3 +206,4 @@ named by their number:
 - 009: Rewired scan chain ends at the top, and the top's whole sign-off
 - 010: Repeaters in the west channel, hold delay at the banks' scan inputs
 - 011: Egress load enables from registers, backed out (runs 012 to 014)
+- 012: Routed slew margin at the top, whole sign-off runs at both levels (run 015)

@@ -11,24 +11,27 @@ staggered-shift scan. There are 123 SRAMs.
 
 ![Routed top: four banks either side of the spine](doc/images/slc_slice_routed.png)
 
-The design is **not signed off**. The top's layout is run 011 (flow of
-commit `58e7aa7`, records 010 and 011), with rows and repeaters in the west
-channel, hold delay at the banks' scan inputs and a denser M8 grid. Func
-setup misses by 172.7 ps (flow gate, run 011), led by the bank outputs into
-the egress skid buffers, and the mesh input registers miss too. An RTL change
-that met the bank output paths was backed out, because hold at the top's
-input registers could then not be repaired (record 011). Both levels are
-routed to a GDS with no router violation, and both final netlists are proved
-equal to their RTL. The bank's whole sign-off run ends SIGNOFF FAIL with 25
-groups passed and two failed: clocks (clock-pin slew at typical 83.9 ps
-against 60 ps) and electrical (5 pins over the 320 ps slew limit). The top
-has not had a whole run in one piece on its final layout. Its groups, run in
-parts on run 011 (record 011), pass DRC (only rules that stock blocks break
-too), LVS, placement, grid, power, macros, corners, parasitics, crossings,
-equivalence, gatesim, bench, coverage and mutants. Slack fails (func setup
--174.2 ps, capture setup -85.4 ps, capture hold -3.2 ps), and electrical fails
-on 11 slews over 320 ps. IR passes (VDD 1.08%, VSS 1.37%). The clocks,
-routing and SDC groups had not finished when the run was stopped for time.
+The design is **not signed off**. Both levels were rebuilt from a clean
+build folder as run 015 (flow of commit `63a7fee`, record 012); the bank's
+database is the same as in run 008, and the top's routed slews are now
+repaired 15% below the limit. Func setup at the top misses by 181.9 ps
+(flow gate, run 015), led by the bank outputs into the egress skid buffers,
+and the mesh input registers miss too. An RTL change that met the bank
+output paths was backed out, because hold at the top's input registers could
+then not be repaired (record 011). Both levels are routed to a GDS with no
+router violation, and both final netlists are proved equal to their RTL.
+Both levels had a whole sign-off run in one piece on run 015 (record 012).
+The bank's ends SIGNOFF OPEN with 25 groups passed and two open: clocks
+(clock-pin slew at typical 83.9 ps against 60 ps) and electrical (5 pins
+over the 320 ps slew limit). The top's whole run on run 015 passed 19 groups,
+among them DRC (on the 775 windows that the check draws out of 3,871; only
+rules that stock blocks break too), LVS, IR (VDD 1.08%, VSS 1.37%),
+placement, grid, power, crossings, equivalence, gatesim, bench, coverage and
+mutants. Slack is open (func setup -187.7 ps, capture setup -121.9 ps,
+capture hold -1.8 ps). Electrical failed only on its pending row, with no
+pin over a limit, and the row is removed. The macros, routing, exceptions,
+clocks, constrained and SDC groups had not ended when the figures were
+written (record 012).
 Open items are listed in `signoff/pending`.
 
 **RTL freeze** is declared at commit `13a215b`. Synthesized cell area: bank
@@ -41,14 +44,12 @@ finding or a failing test.
 
 ## Targets and results
 
-Top layout figures come from run 011 (flow of commit `58e7aa7`, rebuilt
-from `e480792`), measured at commit `bd26d15` (record 011), and the bench
-figures from the sign-off bench check of the same RTL. The bank's database is
-the same as in run 008, so its figures and its whole sign-off run of record
-008 stand. Timing is worst
-slack on extracted wires with propagated clocks, 5% derates and 27 ps of
-setup uncertainty. Figures that rest on the SRAMs' typical-only views are
-estimates.
+Layout figures come from run 015 (flow of commit `63a7fee`), measured at
+that commit (record 012), and the bench figures from the sign-off bench
+check of the same RTL. The bank's database is the same as in run 008. Timing
+is worst slack on extracted wires with propagated clocks, 5% derates and
+27 ps of setup uncertainty. Figures that rest on the SRAMs' typical-only
+views are estimates.
 
 | target | limit | measured | where from |
 |---|---|---|---|
@@ -59,29 +60,29 @@ estimates.
 | scan chains | at most 1,000 flops | 25 a bank (953 and 954), 26 at the top (23,738 flops) | netlist shift simulation |
 | bank setup / hold, slow corner | positive | func +19.8 / +19.0, shift +2,735 / +19.0, capture +239.2 / +19.0 ps | `make check-flow` |
 | bank setup / hold, fast corner | positive | func +183.8 / +8.0, shift +2,995 / +8.0, capture +400.2 / +8.0 ps | `make check-flow` |
-| top setup / hold, slow corner | positive | run 011: func -172.7 / +15.5, shift +62.3 / +4.7, capture -41.2 / +4.7 ps | `make check-flow` |
-| top setup / hold, fast corner | positive | run 011: func +96.6 / +5.7, shift +440.4 / -2.7, capture +192.3 / -2.7 ps | `make check-flow` |
-| flat timing of the slice, setup / hold | positive | func -169.5 / -6.7 slow, +89.2 / -1.4 fast; shift +62.3 / +12.6 slow, +440.4 / +1.8 fast; capture -64.8 / -9.0 slow, +205.3 / -13.8 fast (ps) | `make flat-timing` |
-| core clock skew | at most 120 ps | bank 71.4 / 67.8 ps, top and across the hierarchy 161.2 / 111.3 ps, top shift group 161.2 / 123.8 ps (slow / fast) | `make check-skew` |
+| top setup / hold, slow corner | positive | func -181.9 / +15.0, shift +66.8 / -1.6, capture -69.1 / -1.6 ps | `make check-flow` |
+| top setup / hold, fast corner | positive | func +97.7 / +5.7, shift +442.1 / -1.3, capture +174.0 / -1.3 ps | `make check-flow` |
+| flat timing of the slice, setup / hold | positive | func -178.7 / -8.5 slow, +90.5 / -1.6 fast; shift +66.8 / +5.5 slow, +442.1 / +3.6 fast; capture -55.5 / -19.2 slow, +186.7 / -13.0 fast (ps) | `make flat-timing` |
+| core clock skew | at most 120 ps | bank 71.4 / 67.8 ps, top and across the hierarchy 161.6 / 111.4 ps, top shift group 161.6 / 123.5 ps (slow / fast) | `make check-skew` |
 | router violations, bank / top | 0 | 0 / 0 | detailed routing and fill |
-| hold buffers | under 7% of cell area | bank 4.04%, top 6.30% | `make check-cells` |
-| SLVT cells | at most 32% | bank 5.64%, top 24.71% | `make check-cells` |
-| bank utilization | about 62% | 65.6% | `make check-cells` |
+| hold buffers | under 7% of cell area | bank 4.04%, top 6.31% | `make check-cells` |
+| SLVT cells | at most 32% | bank 5.64%, top 25.03% | `make check-cells` |
+| utilization | bank about 62% | bank 65.57%, top 87.74% | `make check-cells` |
 | static IR, shift workload | bank 0.8%, top 1.6% | bank 0.100%, top VDD 1.036% (7.25 mV), VSS 0.799% | `make ir-drop`, fast corner |
-| static IR, functional workload | bank 0.8%, top 1.6% | bank 0.65%; top VDD 4.43% (31.0 mV) at the bank terminals, 12.2 mV at the top's own cells; sign-off IR passes on run 011 (VDD 1.08%, 7.54 mV; VSS 1.37%, 9.59 mV) | `make ir-drop`, sign-off IR check |
+| static IR, functional workload | bank 0.8%, top 1.6% | bank 0.65%; top VDD 4.43% (31.0 mV) at the bank terminals; sign-off IR passes on run 015 (VDD 1.08%, 7.53 mV; VSS 1.37%, 9.58 mV) | `make ir-drop`, sign-off IR check |
 | staggered shift, every chain | all chains shift | 126 of 126 on the final netlists | `make scan-shift` |
 | no unknown control output after reset | none | none on the final netlists | `make xcheck` |
 | BIST on the final netlists | no failure | passes, no failing macro | `make bist-netlist` |
 | equivalence, final netlist | proved | bank and top proved | `make equivalence` |
-| bank whole sign-off | SIGNOFF PASS | FAIL: 25 groups passed, clocks and electrical failed; setup +22.8 ps, hold +8.0 ps, 128.2 mW | `signoff run signoff/slc_bank.toml`, `runs/signoff.csv` |
-| top sign-off, run 011 layout | SIGNOFF PASS | in parts: 20 groups pass, among them DRC, LVS, IR, placement, grid, power, gatesim and equivalence; slack fails (func setup -174.2 ps, 3,859 ends), electrical fails (11 slews, worst 345 ps); clocks, routing and SDC groups not finished | `signoff run signoff/slc_slice.toml` |
+| bank whole sign-off | SIGNOFF PASS | run 015: OPEN, 25 groups passed, clocks and electrical open; setup +22.8 ps, hold +8.0 ps, 128.2 mW | `signoff run signoff/slc_bank.toml`, `runs/signoff.csv` |
+| top whole sign-off, run 015 | SIGNOFF PASS | 19 groups pass, among them DRC (775 drawn windows), LVS, IR, grid, power and gatesim; slack open (func setup -187.7 ps, 3,671 ends); electrical fails only on its stale pending row (no pin over a limit); macros, routing, exceptions, clocks, constrained and SDC not ended when written | `signoff run signoff/slc_slice.toml`, record 012 |
 | coverage, lines and branches | 90% each | sign-off coverage passes at both levels | sign-off coverage check |
 | mutants, top / bank | 26 of 30, 14 of 20 in control | top 26 of 30, 14 of 20 (commit `bd26d15`); bank 27 of 30, 18 of 20 (commit `99b6558`) | sign-off mutants |
 
 Layout pictures and IR maps are in `doc/images/`. The top's picture and IR
-maps are drawn from run 011, the bank's from run 008. The runs with their
-diagnoses are in `runs/` (records 008, 010 and 011 for these figures). Open items are listed in
-`signoff/pending`.
+maps are drawn from run 015; the bank's picture of run 015 equals that of
+run 008. The runs with their diagnoses are in `runs/` (records 008, 011 and
+012 for these figures). Open items are listed in `signoff/pending`.
 
 ## Building and testing
 
@@ -115,8 +116,10 @@ databases, the scan shift, BIST and reset simulations of the final netlists,
 the equivalence proofs of both levels, and each check of the project's own on
 a damaged input, where it must fail.
 
-A whole sign-off run needs most of the machine's memory: run one at a time,
-with `-j 3` at most.
+A whole sign-off run needs much of the machine's memory. The two whole runs
+of record 012 ran side by side at `-j 4` (bank) and `-j 8` (top) and, with
+the project's own checks beside them, left under 4 GB of 47 GB free at their
+peak: run nothing else beside two.
 
 Every stage writes `build/LEVEL/N_stage.odb`, and reruns only when the content
 of its inputs changes. `build` may be a link to a folder elsewhere.
