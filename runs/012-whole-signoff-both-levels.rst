@@ -22,6 +22,8 @@ added 96 buffers in 90 nets.
 The sign-off electrical group then found no top pin over any limit. Its only
 failing item was the pending row ``slc_slice:electrical``, which the check
 requires to be removed once nothing fails under it; the row is removed.
+Run again alone on the same layout after that (``--only electrical``,
+``-j 4``, 49 min), the electrical group passed 19 of 19 items.
 
 The buffers cost the top a little timing (flow gate, extracted wires, ps):
 

@@ -29,7 +29,8 @@ rules that stock blocks break too), LVS, IR (VDD 1.08%, VSS 1.37%),
 placement, grid, power, crossings, equivalence, gatesim, bench, coverage and
 mutants. Slack is open (func setup -187.7 ps, capture setup -121.9 ps,
 capture hold -1.8 ps). Electrical failed only on its pending row, with no
-pin over a limit, and the row is removed. The macros, routing, exceptions,
+pin over a limit; with the row removed it passes 19 of 19 items when run
+alone on the same layout. The macros, routing, exceptions,
 clocks, constrained and SDC groups had not ended when the figures were
 written (record 012).
 Open items are listed in `signoff/pending`.
@@ -75,7 +76,7 @@ views are estimates.
 | BIST on the final netlists | no failure | passes, no failing macro | `make bist-netlist` |
 | equivalence, final netlist | proved | bank and top proved | `make equivalence` |
 | bank whole sign-off | SIGNOFF PASS | run 015: OPEN, 25 groups passed, clocks and electrical open; setup +22.8 ps, hold +8.0 ps, 128.2 mW | `signoff run signoff/slc_bank.toml`, `runs/signoff.csv` |
-| top whole sign-off, run 015 | SIGNOFF PASS | 19 groups pass, among them DRC (775 drawn windows), LVS, IR, grid, power and gatesim; slack open (func setup -187.7 ps, 3,671 ends); electrical fails only on its stale pending row (no pin over a limit); macros, routing, exceptions, clocks, constrained and SDC not ended when written | `signoff run signoff/slc_slice.toml`, record 012 |
+| top whole sign-off, run 015 | SIGNOFF PASS | 19 groups pass, among them DRC (775 drawn windows), LVS, IR, grid, power and gatesim; slack open (func setup -187.7 ps, 3,671 ends); electrical fails only on its stale pending row, and passes alone once the row is removed; macros, routing, exceptions, clocks, constrained and SDC not ended when written | `signoff run signoff/slc_slice.toml`, record 012 |
 | coverage, lines and branches | 90% each | sign-off coverage passes at both levels | sign-off coverage check |
 | mutants, top / bank | 26 of 30, 14 of 20 in control | top 26 of 30, 14 of 20 (commit `bd26d15`); bank 27 of 30, 18 of 20 (commit `99b6558`) | sign-off mutants |
 
