@@ -88,11 +88,26 @@ corners     pass     14 of 14
 ir          pass     2 of 2; VDD 1.08% (7.53 mV), VSS 1.37% (9.58 mV)
 =========== ======== ===================================================
 
-The macros, routing, exceptions, clocks, constrained and SDC groups had
-not ended when this record was written, 4 h 40 min into the run. The
-timing audits behind them run one mode at a time on one thread, and took
-about 75 minutes each (capture from 00:06 to 01:21, func from 01:21 to
-02:22 by the files' times).
+The later groups, after the timing audits, which run one mode at a time on
+one thread and took about 75 minutes each:
+
+=========== ======== ===================================================
+group       result   figure or reason
+=========== ======== ===================================================
+exceptions  pass     3 of 3
+clocks      open     18 of 21: clock-pin slew at the typical corner
+                     104.1 ps against 60 ps on 55 of 23,745 register pins,
+                     worst ``u_control.u_shadow.stack_wdata0[78]``, in
+                     every mode
+constrained pass     26 of 26
+sdc         fail     30 of 31: the shift mode's input delay of ``scan_en``
+                     spans -0.2959 to 3.037 ns of the mean clock arrival
+                     at SS, where the max must be at least 3.333 ns
+macros      pass     15 of 15
+=========== ======== ===================================================
+
+The routing group had not ended when this record was written, 5 h 20 min
+into the run.
 
 The slack group's open items, in ns as the sign-off prints them:
 

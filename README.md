@@ -23,16 +23,17 @@ router violation, and both final netlists are proved equal to their RTL.
 Both levels had a whole sign-off run in one piece on run 015 (record 012).
 The bank's ends SIGNOFF OPEN with 25 groups passed and two open: clocks
 (clock-pin slew at typical 83.9 ps against 60 ps) and electrical (5 pins
-over the 320 ps slew limit). The top's whole run on run 015 passed 19 groups,
+over the 320 ps slew limit). The top's whole run on run 015 passed 22 groups,
 among them DRC (on the 775 windows that the check draws out of 3,871; only
 rules that stock blocks break too), LVS, IR (VDD 1.08%, VSS 1.37%),
-placement, grid, power, crossings, equivalence, gatesim, bench, coverage and
-mutants. Slack is open (func setup -187.7 ps, capture setup -121.9 ps,
-capture hold -1.8 ps). Electrical failed only on its pending row, with no
-pin over a limit; with the row removed it passes 19 of 19 items when run
-alone on the same layout. The macros, routing, exceptions,
-clocks, constrained and SDC groups had not ended when the figures were
-written (record 012).
+placement, grid, power, macros, crossings, exceptions, constrained,
+equivalence, gatesim, bench, coverage and mutants. Slack is open (func setup
+-187.7 ps, capture setup -121.9 ps, capture hold -1.8 ps), and so is clocks
+(clock-pin slew at typical 104.1 ps on 55 pins). SDC fails on the shift
+mode's scan_en input budget (max 3.037 ns against 3.333 ns), now pending.
+Electrical failed only on its pending row, with no pin over a limit; with
+the row removed it passes 19 of 19 items when run alone on the same layout.
+The routing group had not ended when the figures were written (record 012).
 Open items are listed in `signoff/pending`.
 
 **RTL freeze** is declared at commit `13a215b`. Synthesized cell area: bank
@@ -76,7 +77,7 @@ views are estimates.
 | BIST on the final netlists | no failure | passes, no failing macro | `make bist-netlist` |
 | equivalence, final netlist | proved | bank and top proved | `make equivalence` |
 | bank whole sign-off | SIGNOFF PASS | run 015: OPEN, 25 groups passed, clocks and electrical open; setup +22.8 ps, hold +8.0 ps, 128.2 mW | `signoff run signoff/slc_bank.toml`, `runs/signoff.csv` |
-| top whole sign-off, run 015 | SIGNOFF PASS | 19 groups pass, among them DRC (775 drawn windows), LVS, IR, grid, power and gatesim; slack open (func setup -187.7 ps, 3,671 ends); electrical fails only on its stale pending row, and passes alone once the row is removed; macros, routing, exceptions, clocks, constrained and SDC not ended when written | `signoff run signoff/slc_slice.toml`, record 012 |
+| top whole sign-off, run 015 | SIGNOFF PASS | 22 groups pass, among them DRC (775 drawn windows), LVS, IR, grid, power and gatesim; slack open (func setup -187.7 ps, 3,671 ends); clocks open (typical clock slew 104.1 ps); SDC fails (scan_en shift budget); electrical fails only on its stale pending row, and passes alone once the row is removed; routing not ended when written | `signoff run signoff/slc_slice.toml`, record 012 |
 | coverage, lines and branches | 90% each | sign-off coverage passes at both levels | sign-off coverage check |
 | mutants, top / bank | 26 of 30, 14 of 20 in control | top 26 of 30, 14 of 20 (commit `bd26d15`); bank 27 of 30, 18 of 20 (commit `99b6558`) | sign-off mutants |
 
