@@ -119,10 +119,19 @@ set chain_tree_levels 1
 set sram_clock_pins {clk rclk wclk}
 # hold margin of the repairs, in ps
 set hold_margin 5
+# clock pins' slew at the slow corner on global route parasitics, in ps: the
+# typical corner's limit is 60 ps, about 0.7 of the slow corner's slew
+set clock_slew_target 70
 
 # routing: clock nets on M4 and up, capacity held back on every layer
 set clock_layers M4-M6
 set routing_adjustment 0.2
+
+# Slews are repaired again on routed wires, after the timing repairs, 15%
+# below the limit: without that, 5 pins ended over 320 ps after extraction,
+# worst 350.4 ps (runs, record 012).
+set routed_slew_repair 1
+set routed_slew_margin 15
 
 # every row gap gets plain fill; decap cells would have to be placed ahead of routing
 set fill_cells {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}

@@ -191,6 +191,9 @@ set hold_pad_step 4
 set hold_pad_rounds 6
 # hold margin of the repairs, in ps
 set hold_margin 5
+# clock pins' slew at the slow corner on global route parasitics, in ps: the
+# typical corner's limit is 60 ps, about 0.7 of the slow corner's slew
+set clock_slew_target 70
 
 # Routing: clock nets on M4 and up. The spine's north-south buses fill M3
 # and M5, and holding back 20% there left 27,000 tracks of overflow, so the
