@@ -27,8 +27,10 @@ source /opt/signoff/sdc.tcl
 # sampled only in the ring's last slot and may change only in the period after
 # the top group's pulse; while the sampled enable is low the tester stops
 # test_clk for five periods around each change. The bench asserts both rules.
-set_input_delay -clock test_clk -max 3333 [get_ports scan_en]
-set_input_delay -clock test_clk -min 0 [get_ports scan_en]
+# The budget counts from the mean test clock arrival, as the other ports' do.
+set test_outside [at_mean_arrival test_clk]
+set_input_delay {*}$test_outside -max 3333 [get_ports scan_en]
+set_input_delay {*}$test_outside -min 0 [get_ports scan_en]
 set_multicycle_path 5 -setup -from [get_ports scan_en]
 set_multicycle_path 4 -hold -from [get_ports scan_en]
 
