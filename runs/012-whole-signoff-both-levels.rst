@@ -55,8 +55,8 @@ Whole sign-off, top
 -------------------
 
 ``signoff run signoff/slc_slice.toml -j 8 --record`` on the top of run 015
-ran beside the bank's run. Its DRC group covered every window and passed
-after 78 min, which made a run in one piece possible at ``-j 8``. The
+ran beside the bank's run. Its DRC group passed after 78 min on the
+windows that it draws, which made a run in one piece possible at ``-j 8``. The
 group results, in the order in which they ended:
 
 =========== ======== ===================================================
@@ -106,8 +106,15 @@ sdc         fail     30 of 31: the shift mode's input delay of ``scan_en``
 macros      pass     15 of 15
 =========== ======== ===================================================
 
-The routing group had not ended when this record was written, 5 h 20 min
-into the run.
+The routing group had not ended when the whole run was stopped for time,
+5 h 20 min in: it had waited for free slots, and its first strip of tiles
+had taken three hours beside the other groups. It was then run alone on the
+same layout (``signoff run signoff/slc_slice.toml --only routing -j 8``,
+26 min) and passed 6 of 6 items: the router's checker, run afresh with the
+technology LEF's rules on two tilings, left no marker, and no net has an
+open, a short or a wire outside the die. Signal wire length is
+2,367,400 um. The check notes that nets with a non-default rule were held to
+the LEF's spacing, not to the rule's.
 
 The slack group's open items, in ns as the sign-off prints them:
 
