@@ -166,10 +166,69 @@ proc evict_channel_logic {} {
     return $moved
 }
 
+# The scan enable tree's buffers are placed among their loads when the tree
+# is built, and are kept as built. Logic that leaves a channel leaves their
+# buffers behind: in run 016 a leaf stayed 190 um west of the 24 AXI front
+# registers that it drives, and their enable pins saw 930 ps of slew. Each
+# buffer, leaves first, goes back to the load nearest the centre of its
+# loads when it stands further than the limit (um) from that centre.
+proc follow_scan_enable_loads {limit} {
+    set block [ord::get_db_block]
+    set moved 0
+    for {set level 0} {1} {incr level} {
+        set buffers {}
+        foreach inst [$block getInsts] {
+            if {[regexp "^scan_enable_l${level}_\\d+\$" [$inst getName]]} {
+                lappend buffers $inst
+            }
+        }
+        if {[llength $buffers] == 0} {
+            break
+        }
+        foreach inst $buffers {
+            set out [$inst findITerm Y]
+            set points {}
+            foreach iterm [[$out getNet] getITerms] {
+                if {$iterm eq $out} {
+                    continue
+                }
+                set box [$iterm getBBox]
+                lappend points [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+            }
+            if {[llength $points] == 0} {
+                continue
+            }
+            set cx [expr {round([::tcl::mathop::+ {*}[lmap p $points {lindex $p 0}]] / double([llength $points]))}]
+            set cy [expr {round([::tcl::mathop::+ {*}[lmap p $points {lindex $p 1}]] / double([llength $points]))}]
+            set box [$inst getBBox]
+            set x [expr {([$box xMin] + [$box xMax]) / 2}]
+            set y [expr {([$box yMin] + [$box yMax]) / 2}]
+            if {abs($x - $cx) + abs($y - $cy) <= [dbu $limit]} {
+                continue
+            }
+            set best ""
+            foreach p $points {
+                set distance [expr {abs([lindex $p 0] - $cx) + abs([lindex $p 1] - $cy)}]
+                if {$best eq "" || $distance < $best} {
+                    set best $distance
+                    set place $p
+                }
+            }
+            set master [$inst getMaster]
+            $inst setLocation [expr {[lindex $place 0] - [$master getWidth] / 2}] [expr {[lindex $place 1] - [$master getHeight] / 2}]
+            incr moved
+        }
+    }
+    return $moved
+}
+
 # Legalization that keeps the repeater channels to repeaters: a second round
 # takes out the few cells that the first put back into them
 proc legalize_outside_channels {} {
     set moved [evict_channel_logic]
+    if {$moved > 0} {
+        puts "channels: [follow_scan_enable_loads 30] scan enable buffers moved to their loads"
+    }
     detailed_placement
     set again [evict_channel_logic]
     if {$again > 0} {
