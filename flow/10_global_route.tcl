@@ -151,9 +151,26 @@ repair_timing -hold -hold_margin $hold_margin
 # Setup repair removes buffers without looking at the slew that it leaves.
 # The routed wires' extraction gives slews up to about 10% above the global
 # route's estimate, so the repair aims below the limit by a margin (percent).
+# The scan enable tree is kept as built, so repairs skip its nets; this one
+# only adds buffers and sizes drivers up, and takes them too. In run 016 a
+# 324 um branch of the bank's tree gave 344 ps of slew at sign-off.
 if {[info exists routed_slew_repair] && $routed_slew_repair} {
     set slew_margin [expr {[info exists routed_slew_margin] ? $routed_slew_margin : 0}]
+    set held {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[regexp {^scan_enable_l[0-9]+_[0-9]+$} [$inst getName]] && [$inst isDoNotTouch]} {
+            set net [[$inst findITerm Y] getNet]
+            $inst setDoNotTouch 0
+            $net setDoNotTouch 0
+            lappend held $inst $net
+        }
+    }
     repair_design -max_wire_length $max_wire_length -slew_margin $slew_margin
+    foreach {inst net} $held {
+        $inst setDoNotTouch 1
+        $net setDoNotTouch 1
+    }
+    puts "slew repair: [expr {[llength $held] / 2}] scan enable tree nets taken in"
 }
 legalize_outside_channels
 check_placement -verbose
