@@ -151,14 +151,18 @@ repair_timing -hold -hold_margin $hold_margin
 # Setup repair removes buffers without looking at the slew that it leaves.
 # The routed wires' extraction gives slews up to about 10% above the global
 # route's estimate, so the repair aims below the limit by a margin (percent).
-# The scan enable tree is kept as built, so repairs skip its nets; this one
-# only adds buffers and sizes drivers up, and takes them too. In run 016 a
-# 324 um branch of the bank's tree gave 344 ps of slew at sign-off.
+# The scan enable tree is kept as built, so repairs skip its nets. Where the
+# enable is constant in every mode (routed_slew_scan_enable), this repair,
+# which only adds buffers and sizes drivers up, takes them too: in run 016 a
+# 324 um branch of the bank's tree gave 344 ps of slew at sign-off. Where the
+# enable is timed (the top's shift mode), the sized-up tree lost the hold
+# delay placed for it, down to -270.3 ps (run 018), so it stays as built.
 if {[info exists routed_slew_repair] && $routed_slew_repair} {
     set slew_margin [expr {[info exists routed_slew_margin] ? $routed_slew_margin : 0}]
+    set take_enable [expr {[info exists routed_slew_scan_enable] && $routed_slew_scan_enable}]
     set held {}
     foreach inst [[ord::get_db_block] getInsts] {
-        if {[regexp {^scan_enable_l[0-9]+_[0-9]+$} [$inst getName]] && [$inst isDoNotTouch]} {
+        if {$take_enable && [regexp {^scan_enable_l[0-9]+_[0-9]+$} [$inst getName]] && [$inst isDoNotTouch]} {
             set net [[$inst findITerm Y] getNet]
             $inst setDoNotTouch 0
             $net setDoNotTouch 0

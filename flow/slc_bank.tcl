@@ -132,6 +132,9 @@ set routing_adjustment 0.2
 # worst 350.4 ps (runs, record 012).
 set routed_slew_repair 1
 set routed_slew_margin 15
+# the scan enable is constant in every mode of the bank, so that repair takes
+# in the enable tree's nets too
+set routed_slew_scan_enable 1
 
 # every row gap gets plain fill; decap cells would have to be placed ahead of routing
 set fill_cells {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
