@@ -154,7 +154,8 @@ repair_timing -hold -hold_margin $hold_margin
 # The scan enable tree is kept as built, so repairs skip its nets. Where the
 # enable is constant in every mode (routed_slew_scan_enable), this repair,
 # which only adds buffers and sizes drivers up, takes them too: in run 016 a
-# 324 um branch of the bank's tree gave 344 ps of slew at sign-off. Where the
+# 324 um branch of the bank's tree gave 344 ps of slew at sign-off, and in
+# run 018 a 208 um branch to the clock gates' test enables 323.9 ps. Where the
 # enable is timed (the top's shift mode), the sized-up tree lost the hold
 # delay placed for it, down to -270.3 ps (run 018), so it stays as built.
 if {[info exists routed_slew_repair] && $routed_slew_repair} {
@@ -162,7 +163,7 @@ if {[info exists routed_slew_repair] && $routed_slew_repair} {
     set take_enable [expr {[info exists routed_slew_scan_enable] && $routed_slew_scan_enable}]
     set held {}
     foreach inst [[ord::get_db_block] getInsts] {
-        if {$take_enable && [regexp {^scan_enable_l[0-9]+_[0-9]+$} [$inst getName]] && [$inst isDoNotTouch]} {
+        if {$take_enable && [regexp {^scan_enable_(l[0-9]+|early)_[0-9]+$} [$inst getName]] && [$inst isDoNotTouch]} {
             set net [[$inst findITerm Y] getNet]
             $inst setDoNotTouch 0
             $net setDoNotTouch 0
