@@ -190,6 +190,69 @@ tracks in the congestion estimate, and DRC counts the router's violations.
      - 3 edges (after repair)
      - 0
      - not read
+   * - 016
+     - bank
+     - GDS (timing on extracted wires)
+     - +22.6
+     - 0
+     - +3.8 (fast)
+     - not read
+     - 0
+     - not read
+   * - 016
+     - top
+     - GDS (timing on extracted wires)
+     - -114.0
+     - -54.4
+     - -4.3 (shift and capture, fast)
+     - not read
+     - 0
+     - not read
+   * - 017
+     - top
+     - GDS (timing on extracted wires)
+     - -78.2
+     - not read
+     - +1.8 (func, fast)
+     - not read
+     - 0
+     - not read
+   * - 018
+     - bank
+     - GDS (timing on extracted wires)
+     - +21.6
+     - 0
+     - +2.9 (fast)
+     - not read
+     - 0
+     - not read
+   * - 018
+     - top
+     - GDS (timing on extracted wires)
+     - -61.0
+     - not read
+     - -270.3 (shift and capture)
+     - not read
+     - 0
+     - not read
+   * - 020
+     - bank
+     - GDS (timing on extracted wires)
+     - +36.6
+     - 0
+     - +2.9 (fast)
+     - not read
+     - 0
+     - not read
+   * - 020
+     - top
+     - GDS (timing on extracted wires)
+     - -47.2
+     - not read
+     - -404.4 (shift and capture)
+     - not read
+     - 0
+     - not read
 
 The models, the bench and the netlist simulations are described with their
 figures in the verification plan. The records, one file each in this folder,
@@ -207,3 +270,4 @@ named by their number:
 - 010: Repeaters in the west channel, hold delay at the banks' scan inputs
 - 011: Egress load enables from registers, backed out (runs 012 to 014)
 - 012: Routed slew margin at the top, whole sign-off runs at both levels (run 015)
+- 013: Clock slew, scan enable placement and the test modes' input budgets (runs 016 to 020)

@@ -11,30 +11,28 @@ staggered-shift scan. There are 123 SRAMs.
 
 ![Routed top: four banks either side of the spine](doc/images/slc_slice_routed.png)
 
-The design is **not signed off**. Both levels were rebuilt from a clean
-build folder as run 015 (flow of commit `63a7fee`, record 012); the bank's
-database is the same as in run 008, and the top's routed slews are now
-repaired 15% below the limit. Func setup at the top misses by 181.9 ps
-(flow gate, run 015), led by the bank outputs into the egress skid buffers,
-and the mesh input registers miss too. An RTL change that met the bank
-output paths was backed out, because hold at the top's input registers could
-then not be repaired (record 011). Both levels are routed to a GDS with no
-router violation, and both final netlists are proved equal to their RTL.
-Both levels had a whole sign-off run in one piece on run 015 (record 012).
-The bank's ends SIGNOFF OPEN with 25 groups passed and two open: clocks
-(clock-pin slew at typical 83.9 ps against 60 ps) and electrical (5 pins
-over the 320 ps slew limit). The top's whole run on run 015 passed 22 groups,
-among them DRC (on the 775 windows that the check draws out of 3,871; only
-rules that stock blocks break too), LVS, IR (VDD 1.08%, VSS 1.37%),
-placement, grid, power, macros, crossings, exceptions, constrained,
-equivalence, gatesim, bench, coverage and mutants. Slack is open (func setup
--187.7 ps, capture setup -121.9 ps, capture hold -1.8 ps), and so is clocks
-(clock-pin slew at typical 104.1 ps on 55 pins). SDC fails on the shift
-mode's scan_en input budget (max 3.037 ns against 3.333 ns), now pending.
-Electrical failed only on its pending row, with no pin over a limit; with
-the row removed it passes 19 of 19 items when run alone on the same layout.
-The routing group had not ended when the figures were written (record 012).
-Open items are listed in `signoff/pending`.
+The design is **not signed off**. Both levels were rebuilt as run 020
+(flow of commit `edb993e`, record 013). That flow repairs clock-pin slew at
+global route, puts the scan enable's buffers back beside their loads after
+logic leaves the repeater channels, repairs the bank's slews on routed wires
+with its scan enable tree taken in, and gives the test modes' inputs the
+budgets of record 013. The bank meets every mode at both corners in the flow
+gate (func setup +36.6 ps, hold +2.9 ps at the fast corner). The top misses
+func setup by 47.2 ps (bank 3's outputs into the egress, and `mem_wb_data`),
+func hold by 25.0 ps on the mesh inputs, and hold in shift and capture by
+404.4 ps on the test enables of three clock gates that sit deep in the core
+tree but take their enable from its early branch. Both levels are routed to
+a GDS with no router violation.
+
+The last complete set of sign-off verdicts is that of run 015 (record 012):
+the bank's whole run ended SIGNOFF OPEN with clocks and electrical open; the
+top's whole run judged every group but routing, which passed alone on the
+same layout, and left slack and clocks open and SDC failing. Run 016's bank
+then passed every group that its run reached but electrical (two scan
+enable pins at 344.3 ps), and run 018's bank the same but for two clock
+gates' test enables at 323.9 ps; run 020 repairs those. The whole runs on
+run 020 were still going when this was written; their results so far are in
+record 013. Open items are listed in `signoff/pending`.
 
 **RTL freeze** is declared at commit `13a215b`. Synthesized cell area: bank
 13,940 um2 of cells and 31,973 um2 of SRAMs, top 13,098 um2 of cells beside
@@ -46,45 +44,44 @@ finding or a failing test.
 
 ## Targets and results
 
-Layout figures come from run 015 (flow of commit `63a7fee`), measured at
-that commit (record 012), and the bench figures from the sign-off bench
-check of the same RTL. The bank's database is the same as in run 008. Timing
-is worst slack on extracted wires with propagated clocks, 5% derates and
-27 ps of setup uncertainty. Figures that rest on the SRAMs' typical-only
-views are estimates.
+Layout figures come from run 020 (flow of commit `edb993e`), measured at
+that commit (record 013), and the bench figures from the sign-off bench
+check of the same RTL. Sign-off figures name their run. Timing is worst
+slack on extracted wires with propagated clocks, 5% derates and 27 ps of
+setup uncertainty. Figures that rest on the SRAMs' typical-only views are
+estimates.
 
 | target | limit | measured | where from |
 |---|---|---|---|
 | read hits, lines per 1,000 cycles | at least 970 | 991 | bench run workload, sign-off bench check |
 | read hit latency, core cycles | at most 12 | 12 (11 or 12 by slot phase) | bench run latency, sign-off bench check |
 | bench items passing | all | 15 of 15 at the bank, 17 of 17 at the top | sign-off bench check at both levels |
-| cells, bank / top | 60,000 / 38,000 planned | 88,622 / 86,277 (23,839 / 23,744 flops) | synthesis |
+| cells, bank / top | 60,000 / 38,000 planned | 88,622 / 86,457 (23,839 / 23,744 flops) | synthesis |
 | scan chains | at most 1,000 flops | 25 a bank (953 and 954), 26 at the top (23,738 flops) | netlist shift simulation |
-| bank setup / hold, slow corner | positive | func +19.8 / +19.0, shift +2,735 / +19.0, capture +239.2 / +19.0 ps | `make check-flow` |
-| bank setup / hold, fast corner | positive | func +183.8 / +8.0, shift +2,995 / +8.0, capture +400.2 / +8.0 ps | `make check-flow` |
-| top setup / hold, slow corner | positive | func -181.9 / +15.0, shift +66.8 / -1.6, capture -69.1 / -1.6 ps | `make check-flow` |
-| top setup / hold, fast corner | positive | func +97.7 / +5.7, shift +442.1 / -1.3, capture +174.0 / -1.3 ps | `make check-flow` |
-| flat timing of the slice, setup / hold | positive | func -178.7 / -8.5 slow, +90.5 / -1.6 fast; shift +66.8 / +5.5 slow, +442.1 / +3.6 fast; capture -55.5 / -19.2 slow, +186.7 / -13.0 fast (ps) | `make flat-timing` |
-| core clock skew | at most 120 ps | bank 71.4 / 67.8 ps, top and across the hierarchy 161.6 / 111.4 ps, top shift group 161.6 / 123.5 ps (slow / fast) | `make check-skew` |
+| bank setup / hold, slow corner | positive | func +36.6 / +18.3, shift +2,746.5 / +18.3, capture +260.2 / +18.3 ps | `make check-flow` |
+| bank setup / hold, fast corner | positive | func +181.6 / +2.9, shift +2,996.3 / +2.9, capture +398.0 / +2.9 ps | `make check-flow` |
+| top setup / hold, slow corner | positive | func -47.2 / -20.4, shift -76.0 / -404.4, capture -76.0 / -404.4 ps | `make check-flow` |
+| top setup / hold, fast corner | positive | func +108.1 / -25.0, shift +433.7 / -240.3, capture +295.2 / -240.3 ps | `make check-flow` |
+| flat timing of the slice, setup / hold | positive | func -96.8 / -24.4 slow, +90.8 / -29.9 fast; shift -76.0 / -404.4 slow, +433.7 / -240.3 fast; capture -76.0 / -404.4 slow, +249.4 / -240.3 fast (ps) | `make flat-timing` |
+| core clock skew | at most 120 ps | bank 67.3 / 67.2 ps, top 156.0 / 91.6 ps (103.1 ps fast across the hierarchy), top shift group 156.0 / 108.2 ps (slow / fast) | `make check-skew` |
 | router violations, bank / top | 0 | 0 / 0 | detailed routing and fill |
-| hold buffers | under 7% of cell area | bank 4.04%, top 6.31% | `make check-cells` |
-| SLVT cells | at most 32% | bank 5.64%, top 25.03% | `make check-cells` |
-| utilization | bank about 62% | bank 65.57%, top 87.74% | `make check-cells` |
-| static IR, shift workload | bank 0.8%, top 1.6% | bank 0.100%, top VDD 1.036% (7.25 mV), VSS 0.799% | `make ir-drop`, fast corner |
-| static IR, functional workload | bank 0.8%, top 1.6% | bank 0.65%; top VDD 4.43% (31.0 mV) at the bank terminals; sign-off IR passes on run 015 (VDD 1.08%, 7.53 mV; VSS 1.37%, 9.58 mV) | `make ir-drop`, sign-off IR check |
+| hold buffers | under 7% of cell area | bank 4.06%, top 5.26% | `make check-cells` |
+| SLVT cells | at most 32% | bank 6.53%, top 21.52% | `make check-cells` |
+| utilization | bank about 62% | bank 65.63%, top 87.66% | `make check-cells` |
+| static IR, shift workload | bank 0.8%, top 1.6% | bank 0.101%, top VDD 1.040% (7.28 mV), VSS 0.801% | `make ir-drop`, fast corner |
+| static IR, functional workload | bank 0.8%, top 1.6% | bank 0.640%; top VDD 4.443% (31.1 mV) at the bank terminals; sign-off IR passed on run 015 (VDD 1.08%, 7.53 mV; VSS 1.37%, 9.58 mV) | `make ir-drop`, sign-off IR check |
 | staggered shift, every chain | all chains shift | 126 of 126 on the final netlists | `make scan-shift` |
 | no unknown control output after reset | none | none on the final netlists | `make xcheck` |
 | BIST on the final netlists | no failure | passes, no failing macro | `make bist-netlist` |
 | equivalence, final netlist | proved | bank and top proved | `make equivalence` |
-| bank whole sign-off | SIGNOFF PASS | run 015: OPEN, 25 groups passed, clocks and electrical open; setup +22.8 ps, hold +8.0 ps, 128.2 mW | `signoff run signoff/slc_bank.toml`, `runs/signoff.csv` |
-| top whole sign-off, run 015 | SIGNOFF PASS | 22 groups pass, among them DRC (775 drawn windows), LVS, IR, grid, power and gatesim; slack open (func setup -187.7 ps, 3,671 ends); clocks open (typical clock slew 104.1 ps); SDC fails (scan_en shift budget); electrical fails only on its stale pending row, and passes alone once the row is removed; routing not ended when written | `signoff run signoff/slc_slice.toml`, record 012 |
+| bank whole sign-off | SIGNOFF PASS | run 015: OPEN, 25 groups passed, clocks and electrical open; runs 016 and 018: every group reached passed but electrical (2 pins each); run 020: see record 013 | `signoff run signoff/slc_bank.toml`, records 012 and 013 |
+| top whole sign-off | SIGNOFF PASS | run 015: every group judged, 23 pass, among them DRC (775 drawn windows), LVS, IR, routing (run alone), grid, power and gatesim; slack open (func setup -187.7 ps); clocks open (typical clock slew 104.1 ps); SDC fails (scan_en shift budget); electrical failed only on its stale pending row; run 020: see record 013 | `signoff run signoff/slc_slice.toml`, records 012 and 013 |
 | coverage, lines and branches | 90% each | sign-off coverage passes at both levels | sign-off coverage check |
 | mutants, top / bank | 26 of 30, 14 of 20 in control | top 26 of 30, 14 of 20 (commit `bd26d15`); bank 27 of 30, 18 of 20 (commit `99b6558`) | sign-off mutants |
 
-Layout pictures and IR maps are in `doc/images/`. The top's picture and IR
-maps are drawn from run 015; the bank's picture of run 015 equals that of
-run 008. The runs with their diagnoses are in `runs/` (records 008, 011 and
-012 for these figures). Open items are listed in `signoff/pending`.
+Layout pictures and IR maps are in `doc/images/`, drawn from run 020. The
+runs with their diagnoses are in `runs/` (records 012 and 013 for these
+figures). Open items are listed in `signoff/pending`.
 
 ## Building and testing
 
@@ -121,7 +118,8 @@ a damaged input, where it must fail.
 A whole sign-off run needs much of the machine's memory. The two whole runs
 of record 012 ran side by side at `-j 4` (bank) and `-j 8` (top) and, with
 the project's own checks beside them, left under 4 GB of 47 GB free at their
-peak: run nothing else beside two.
+peak: run nothing else beside two. A bank run at `-j 6` beside a top being
+built and a routing check was stopped by the memory limit (record 013).
 
 Every stage writes `build/LEVEL/N_stage.odb`, and reruns only when the content
 of its inputs changes. `build` may be a link to a folder elsewhere.
