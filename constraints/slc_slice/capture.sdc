@@ -15,28 +15,15 @@ source $here/environment.sdc
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival test_clk]
 
-# Functional pins: the mesh and memory pins at half the test clock period,
-# which leaves their paths more time inside than in func. The AXI pins' logic
-# has 901.8 ps inside in func (1,801.8 ps less the 900 ps budget); capture
-# keeps that, and puts the other 431.5 ps of the test period outside.
-set functional_inputs [get_ports {mesh_req_valid mesh_req[*] mesh_req_wdata[*] mesh_req_wbe[*] mesh_rsp_credit mem_cmd_ready mem_wb_ready mem_fill_valid mem_fill_data[*]}]
-set functional_outputs [get_ports {mesh_req_credit mesh_rsp_valid mesh_rsp_hdr[*] mesh_rsp_data[*] mem_cmd_valid mem_cmd[*] mem_wb_valid mem_wb_data[*] mem_fill_ready}]
-set axi_inputs [get_ports {axi_awvalid axi_awaddr[*] axi_wvalid axi_wdata[*] axi_wstrb[*] axi_bready axi_arvalid axi_araddr[*] axi_rready}]
-set axi_outputs [get_ports {axi_awready axi_wready axi_bvalid axi_bresp[*] axi_arready axi_rvalid axi_rdata[*] axi_rresp[*]}]
-# The tester changes the functional inputs once a test clock period and
-# holds each for at least a quarter of it, 333 ps, after the edge at the
-# registers' mean arrival. With no hold time asked of the tester, the hold
-# buffers that the test modes wanted on the mesh inputs cost the same paths
-# their func setup (run 016: five hold buffers, about 230 ps, before
-# u_ingress.in_entry[72], which missed func setup by 114 ps).
+# functional pins at half the test clock period, as sign-off's budget check
+# asks of every functional pin in a test mode (min at most 0, max at least
+# half the period)
+set functional_inputs [get_ports {mesh_req_valid mesh_req[*] mesh_req_wdata[*] mesh_req_wbe[*] mesh_rsp_credit mem_cmd_ready mem_wb_ready mem_fill_valid mem_fill_data[*] axi_awvalid axi_awaddr[*] axi_wvalid axi_wdata[*] axi_wstrb[*] axi_bready axi_arvalid axi_araddr[*] axi_rready}]
+set functional_outputs [get_ports {mesh_req_credit mesh_rsp_valid mesh_rsp_hdr[*] mesh_rsp_data[*] mem_cmd_valid mem_cmd[*] mem_wb_valid mem_wb_data[*] mem_fill_ready axi_awready axi_wready axi_bvalid axi_bresp[*] axi_arready axi_rvalid axi_rdata[*] axi_rresp[*]}]
 set_input_delay {*}$outside -max 666 $functional_inputs
-set_input_delay {*}$outside -min 333 $functional_inputs
+set_input_delay {*}$outside -min 0 $functional_inputs
 set_output_delay {*}$outside -max 666 $functional_outputs
 set_output_delay {*}$outside -min 0 $functional_outputs
-set_input_delay {*}$outside -max 431.5 $axi_inputs
-set_input_delay {*}$outside -min 333 $axi_inputs
-set_output_delay {*}$outside -max 431.5 $axi_outputs
-set_output_delay {*}$outside -min 0 $axi_outputs
 
 # resets are asynchronous and enter two-flop synchronizers
 # an input delay of half a period gives each bound its start at the pin
