@@ -179,6 +179,23 @@ cells in front of that branch and met hold. The early branch suits the
 banks' enable pins and the gates near the root, not gates deep in the core
 tree; those need a branch of their own, delayed like the registers'.
 
+Test-mode budgets taken back (commit ``8897408``)
+-------------------------------------------------
+
+The early sign-off run of the top on run 020's placement failed the SDC
+group: sign-off asks of every functional pin in shift and capture a min
+delay of at most 0 and a max of at least half the period. The AXI pins'
+capture budget of 431.5 ps (``eb74037``) and the 333 ps min of the
+functional inputs in both test modes (``c611686``) broke that, and were
+taken back; with them back at half the period and 0, the early run's SDC
+group passed 31 of 31 items, ``scan_en``'s shift budget among them. Run 020's
+top was therefore built with constraints that the project no longer holds:
+its figures below show what the layout scripts of ``edb993e`` did, and the
+top of the committed constraints is run 021. The mesh inputs' conflict
+between test-mode hold and func setup, and the AXI inputs' capture setup,
+are open again; the way out is on the clock side (the ``u_ingress.in_entry``
+registers clocked nearer the mean arrival), not in the budgets.
+
 Own checks on run 020
 ---------------------
 
@@ -216,3 +233,34 @@ and func hold on the mesh inputs, the test enables of three clock gates deep
 in the core tree in shift and capture, and the core clock skew. Each stands
 in ``signoff/pending`` with its figure. The sign-off runs on run 020 are in
 the next section as far as they had come when this record was written.
+
+Whole sign-off of the run 020 bank
+----------------------------------
+
+``signoff run signoff/slc_bank.toml -j 5 --record``, started with the rows
+``slc_bank:clocks`` and ``slc_bank:electrical`` removed from the pending
+list, took 1 h 46 min beside the top's build and the project's own checks,
+and ended SIGNOFF PASS: 27 groups passed, 7 were not applicable. The
+figures are in ``runs/signoff.csv``: setup +43.0 ps, hold +1.3 ps,
+128.46 mW, cell area 17,831.6 um2. The log's last lines:
+
+.. code-block:: text
+
+   PASS  electrical   19 of 19 items passed, 3339 s
+   PASS  slack        54 of 54 items passed, 3346 s
+   PASS  routing      6 of 6 items passed, 5212 s
+   PASS  exceptions   3 of 3 items passed, 6336 s
+   PASS  clocks       15 of 15 items passed, 6338 s
+   PASS  constrained  26 of 26 items passed, 6338 s
+   PASS  sdc          29 of 29 items passed, 6340 s
+   SIGNOFF PASS slc_bank: 27 passed; not applicable: frozen, antenna,
+     rebuilt, levels, goals, faults, record
+
+The hold slack of 1.3 ps is thin: the flow gate read +2.9 ps at the fast
+corner, and a bank hold margin above the repair's 5 ps would give the top's
+flat timing room.
+
+A whole sign-off run of the run 020 top started beside it was stopped after
+its first groups (lock, size, structure, design, equivalence, bench,
+coverage, RTL passed), when the early run showed the test-mode budgets
+wrong.

@@ -11,12 +11,14 @@ staggered-shift scan. There are 123 SRAMs.
 
 ![Routed top: four banks either side of the spine](doc/images/slc_slice_routed.png)
 
-The design is **not signed off**. Both levels were rebuilt as run 020
+The slice is **not signed off**. Both levels were rebuilt as run 020
 (flow of commit `edb993e`, record 013). That flow repairs clock-pin slew at
 global route, puts the scan enable's buffers back beside their loads after
-logic leaves the repeater channels, repairs the bank's slews on routed wires
-with its scan enable tree taken in, and gives the test modes' inputs the
-budgets of record 013. The bank meets every mode at both corners in the flow
+logic leaves the repeater channels, and repairs the bank's slews on routed
+wires with its scan enable tree taken in. Run 020's top was built with
+test-mode input budgets that sign-off's SDC check rejects; commit `8897408`
+takes them back, so the top of the committed constraints is run 021, and
+the top's figures below, of run 020, show what the layout scripts did. The bank meets every mode at both corners in the flow
 gate (func setup +36.6 ps, hold +2.9 ps at the fast corner). The top misses
 func setup by 47.2 ps (bank 3's outputs into the egress, and `mem_wb_data`),
 func hold by 25.0 ps on the mesh inputs, and hold in shift and capture by
@@ -24,15 +26,13 @@ func hold by 25.0 ps on the mesh inputs, and hold in shift and capture by
 tree but take their enable from its early branch. Both levels are routed to
 a GDS with no router violation.
 
-The last complete set of sign-off verdicts is that of run 015 (record 012):
-the bank's whole run ended SIGNOFF OPEN with clocks and electrical open; the
-top's whole run judged every group but routing, which passed alone on the
-same layout, and left slack and clocks open and SDC failing. Run 016's bank
-then passed every group that its run reached but electrical (two scan
-enable pins at 344.3 ps), and run 018's bank the same but for two clock
-gates' test enables at 323.9 ps; run 020 repairs those. The whole runs on
-run 020 were still going when this was written; their results so far are in
-record 013. Open items are listed in `signoff/pending`.
+**The bank (`slc_bank`) is signed off**: the whole sign-off run on its run
+020 layout ended SIGNOFF PASS, 27 groups passed (setup +43.0 ps, hold
++1.3 ps, 128.46 mW; record 013, `runs/signoff.csv`). The top is not. Its
+last complete set of verdicts is that of run 015 (record 012): every group
+judged, slack and clocks open and SDC failing, routing passed alone on the
+same layout. The top has had no whole run since; the early run of its
+committed constraints passes the SDC group, 31 of 31 items. Open items are listed in `signoff/pending`.
 
 **RTL freeze** is declared at commit `13a215b`. Synthesized cell area: bank
 13,940 um2 of cells and 31,973 um2 of SRAMs, top 13,098 um2 of cells beside
@@ -74,8 +74,8 @@ estimates.
 | no unknown control output after reset | none | none on the final netlists | `make xcheck` |
 | BIST on the final netlists | no failure | passes, no failing macro | `make bist-netlist` |
 | equivalence, final netlist | proved | bank and top proved | `make equivalence` |
-| bank whole sign-off | SIGNOFF PASS | run 015: OPEN, 25 groups passed, clocks and electrical open; runs 016 and 018: every group reached passed but electrical (2 pins each); run 020: see record 013 | `signoff run signoff/slc_bank.toml`, records 012 and 013 |
-| top whole sign-off | SIGNOFF PASS | run 015: every group judged, 23 pass, among them DRC (775 drawn windows), LVS, IR, routing (run alone), grid, power and gatesim; slack open (func setup -187.7 ps); clocks open (typical clock slew 104.1 ps); SDC fails (scan_en shift budget); electrical failed only on its stale pending row; run 020: see record 013 | `signoff run signoff/slc_slice.toml`, records 012 and 013 |
+| bank whole sign-off | SIGNOFF PASS | run 020: **SIGNOFF PASS**, 27 groups passed; setup +43.0 ps, hold +1.3 ps, 128.46 mW | `signoff run signoff/slc_bank.toml`, `runs/signoff.csv`, record 013 |
+| top whole sign-off | SIGNOFF PASS | run 015: every group judged, 23 pass, among them DRC (775 drawn windows), LVS, IR, routing (run alone), grid, power and gatesim; slack open (func setup -187.7 ps); clocks open (typical clock slew 104.1 ps); SDC fails (scan_en shift budget); electrical failed only on its stale pending row; no whole run since | `signoff run signoff/slc_slice.toml`, record 012 |
 | coverage, lines and branches | 90% each | sign-off coverage passes at both levels | sign-off coverage check |
 | mutants, top / bank | 26 of 30, 14 of 20 in control | top 26 of 30, 14 of 20 (commit `bd26d15`); bank 27 of 30, 18 of 20 (commit `99b6558`) | sign-off mutants |
 
