@@ -264,3 +264,16 @@ A whole sign-off run of the run 020 top started beside it was stopped after
 its first groups (lock, size, structure, design, equivalence, bench,
 coverage, RTL passed), when the early run showed the test-mode budgets
 wrong.
+
+Run 021: the top of the committed constraints, flow of ``8897408``
+------------------------------------------------------------------
+
+The top was built again with the test-mode budgets at half the period and
+a min of 0 (the bank is run 020's). Flow gate, setup / hold in ps: func
+-85.1 / -17.7 slow, +92.9 / -23.9 fast; shift -78.4 / -403.8 slow,
++427.1 / -247.4 fast; capture -201.1 / -403.8 slow, +95.8 / -247.4 fast.
+Router violations 0. The clock gates behind the early enable branch still
+miss hold by about 400 ps, and capture setup misses by 201.1 ps. These
+paths were not read for lack of time. No own check or sign-off group has run
+on this top yet; the pictures, IR maps and own-check figures in the README
+are run 020's.

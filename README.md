@@ -17,8 +17,10 @@ global route, puts the scan enable's buffers back beside their loads after
 logic leaves the repeater channels, and repairs the bank's slews on routed
 wires with its scan enable tree taken in. Run 020's top was built with
 test-mode input budgets that sign-off's SDC check rejects; commit `8897408`
-takes them back, so the top of the committed constraints is run 021, and
-the top's figures below, of run 020, show what the layout scripts did. The bank meets every mode at both corners in the flow
+takes them back, so the top of the committed constraints is run 021 (flow
+gate: func -85.1 / -17.7 ps slow, capture setup -201.1 ps, shift and
+capture hold -403.8 ps), and the top's figures below, of run 020, show what
+the layout scripts did. The bank meets every mode at both corners in the flow
 gate (func setup +36.6 ps, hold +2.9 ps at the fast corner). The top misses
 func setup by 47.2 ps (bank 3's outputs into the egress, and `mem_wb_data`),
 func hold by 25.0 ps on the mesh inputs, and hold in shift and capture by
