@@ -253,6 +253,15 @@ tracks in the congestion estimate, and DRC counts the router's violations.
      - not read
      - 0
      - not read
+   * - 021
+     - top
+     - GDS (timing on extracted wires)
+     - -85.1
+     - not read
+     - -403.8 (shift and capture)
+     - not read
+     - 0
+     - not read
 
 The models, the bench and the netlist simulations are described with their
 figures in the verification plan. The records, one file each in this folder,
@@ -270,4 +279,4 @@ named by their number:
 - 010: Repeaters in the west channel, hold delay at the banks' scan inputs
 - 011: Egress load enables from registers, backed out (runs 012 to 014)
 - 012: Routed slew margin at the top, whole sign-off runs at both levels (run 015)
-- 013: Clock slew, scan enable placement and the test modes' input budgets (runs 016 to 020)
+- 013: Clock slew, scan enable placement and the test modes' input budgets (runs 016 to 021)
