@@ -317,10 +317,10 @@ IR drop between the levels
 The limit is 3% per rail at 1.25 times each workload's power, which is 2.4% at
 the workload's own power. The drops of the two levels add, because a bank's
 cells see the top's drop at the bank's supply pins plus the bank's own. We give
-the bank 0.8% and the top 1.6% at the workload's power, 5.0 and 10.1 mV at
-0.63 V. The top takes the larger share because it carries the current of all
-four banks from the bumps through M9, M8 and M7, while a bank only spreads its
-own current from its M6 straps down to the followpins.
+the bank 0.8% and the top 1.6% at the workload's power, 5.6 and 11.2 mV of the
+0.7 V supply. The top takes the larger share because it carries the current of
+all four banks from the bumps through M9, M8 and M7, while a bank only spreads
+its own current from its M6 straps down to the followpins.
 
 The two workloads load the grid differently. Full-rate read hits with fills
 spread over eight sub-banks access each data macro in only about one cycle in

@@ -108,8 +108,10 @@ The memory agent must:
 
 The agent may hold ``mem_cmd_ready`` and ``mem_wb_ready`` low for as long as it
 needs. It may wait for a writeback's data before taking the next command. It
-must not make the delivery of a fill wait for ``mem_cmd`` or ``mem_wb`` to move,
-but it need not worry about the reverse, because the slice takes every fill at
+must not make a fill wait for ``mem_cmd`` to move, nor for ``mem_wb``, except
+that the fill of a line waits for the data of an older writeback of that line.
+The slice sends that data after its command without waiting for any fill. The
+agent need not worry about the reverse, because the slice takes every fill at
 once. A writeback whose line holds an uncorrectable word carries ``poison`` in
 ``mem_cmd``, and the agent should keep that mark with the data.
 
