@@ -143,7 +143,7 @@ In test mode the tester must keep to the following rules. The clocking document
 
 Memory BIST is started and read back through the registers (interface
 specification, section BIST), so the tester needs only the AXI4-Lite port and
-functional clocks for it. A run takes about 3,000 core cycles.
+functional clocks for it. A run ends within 3,000 core cycles of the start.
 
 Hand-off
 --------

@@ -65,7 +65,7 @@ Ports
      - in
      - 64
      - core
-     - byte enables of a write, bit ``i`` for byte ``i``
+     - byte enables of a write, bit ``i`` for byte ``i``, ignored in a read
    * - ``mesh_req_credit``
      - out
      - 1
@@ -278,7 +278,7 @@ Memory command format
      - class of the line
    * - 56:52
      - ``miss``
-     - for a read, the miss register (bank, sub-bank, register); for a writeback, the victim buffer entry
+     - for a read, the miss register (bank, sub-bank, register); for a writeback, the victim buffer entry of the miss register whose fill evicted the line (entry ``n`` belongs to miss register ``n``)
    * - 63:57
      - reserved
      - zero
@@ -302,9 +302,10 @@ Cache behaviour
 
 Reads and writes allocate. A miss sends one read command, and the line is
 installed when its fill arrives. A write's bytes are merged into the filled line
-before it is installed, and the line is then dirty. A read miss installs the line
-clean. A dirty line that is evicted is sent as a writeback. A clean line that is
-evicted is dropped.
+before it is installed, and the line is then dirty. A write hit makes the line
+dirty, even when no byte is enabled. A read miss installs the line clean. A
+dirty line that is evicted is sent as a writeback. A clean line that is evicted
+is dropped.
 
 Requests to the same line are answered in the order in which they arrived at
 the pins, and each read returns the line as the writes before it left it.
@@ -323,7 +324,9 @@ Same set and same line in consecutive slots
    execution: no tag, dirty bit, recency value or byte is lost.
 
 Fill against hit
-   A fill is installed ahead of any waiting request of its sub-bank.
+   A fill is installed ahead of any waiting request of its sub-bank. Fills
+   waiting together in one sub-bank are installed lowest numbered miss register
+   first.
 
 Read hit latency
    A read hit without contention is answered 11 or 12 cycles after the request
@@ -388,8 +391,8 @@ monitored request, so misses beyond 32 ways are accesses minus all hits. While
 
 The monitor takes one sampled request every four cycles. It queues up to four,
 and a sampled request that finds the queue full is not monitored and counts in
-``SHADOW_DROPS``. The stacks and counters are cleared after a core reset and by
-``CONTROL.shadow_clear``.
+``SHADOW_DROPS``. The stacks, ``SHADOW_HITS``, ``SHADOW_ACCESS`` and
+``SHADOW_DROPS`` are cleared after a core reset and by ``CONTROL.shadow_clear``.
 
 Errors
 ------
@@ -407,16 +410,22 @@ Tags carry a SEC-DED code on each way, and data a (72,64) SEC-DED code on each
   ``corrected`` set, and counts in ``ECC_CORRECTED``. The array is not rewritten.
 - A read of a line with an uncorrectable word returns ``error`` set and counts in
   ``ECC_UNCORRECTED``.
-- A partial write into a word with an uncorrectable error stores check bits that
-  still decode as uncorrectable. A full-line write replaces the word with good
-  data.
-- An evicted dirty line with an uncorrectable word is written back with
+- A partial write corrects a single-bit error in the bytes that it keeps and
+  does not count it. Into a word with an uncorrectable error it stores check
+  bits that still decode as uncorrectable. A full-line write replaces the word
+  with good data.
+- An evicted dirty line is written back with corrected data, and a single error
+  is not counted. A line with an uncorrectable word is written back with
   ``poison`` set.
+- Neither a partial write into an uncorrectable word nor a writeback with
+  ``poison`` counts in ``ECC_UNCORRECTED``.
 
 ``ECC_INJECT`` plants errors for test. Arming it in a bank corrupts the next tag
 word or the next data write that the bank makes after the arming: bit 0 is
 flipped (and bit 1 too for a double error) of the way's tag code word, or of the
-first 64-bit data word of the line written, as stored.
+first 64-bit data word of the line written, as stored. A read miss is answered
+with the data of its fill, so an error planted when the fill is installed shows,
+and is counted, only on later reads.
 
 Register port
 -------------
@@ -448,7 +457,7 @@ write to a read-only field is ignored and answers OKAY.
      - ``STATUS``
      - RO
      - 0
-     - [0] ready (sweep ended), [1] bist_busy, [2] bist_done, [3] bist_fail, [4] bist_refused
+     - [0] ready, 0 from a core reset and from an accepted BIST start until the sweep that follows has ended, [1] bist_busy, [2] bist_done, [3] bist_fail, [4] bist_refused
    * - 0x0008
      - ``CONTROL``
      - RW
@@ -458,17 +467,17 @@ write to a read-only field is ignored and answers OKAY.
      - ``BIST``
      - WO
      -
-     - write [0] = 1 to start BIST; write [1] = 1 clears bist_done, bist_fail and bist_refused
+     - write [0] = 1 to start BIST; write [1] = 1 clears bist_done, bist_fail and bist_refused; reads as 0
    * - 0x0010
      - ``BIST_RESULT``
      - RO
      - 0
-     - [6:0] first failing macro (see `BIST`_), [8] valid
+     - [6:0] first failing macro (see `BIST`_), [8] set when a macro failed, 0 after a passing run
    * - 0x0014
      - ``EPOCH``
      - RO
      - 0
-     - number of epoch updates since reset
+     - number of epoch updates since reset, each counted when it has written class 15
    * - 0x0018
      - ``POLICY``
      - RW
@@ -520,7 +529,8 @@ write to a read-only field is ignored and answers OKAY.
      - 0
      - [15:0] shadow hits of class ``c`` at stack position ``p``
 
-Counters are 32 bits unless the table says otherwise.
+Counters are 32 bits unless the table says otherwise. Bits that the table does
+not list read as zero, and writes to them are ignored.
 
 BIST
 ----
@@ -535,11 +545,11 @@ following invalidation sweep have ended. Credits keep flowing as usual, so the
 mesh may fill the buffer.
 
 The march clears every array. The run ends with the invalidation sweep and
-cleared class counters, shadow stacks and shadow counters, and then sets
-``bist_done``, with ``bist_fail`` and ``BIST_RESULT`` giving the lowest
-numbered failing macro. Macro numbers are ``30b + i`` for macro ``i`` of bank
-``b`` and 120 to 122 for the top's. A run
-takes about 3,000 cycles.
+cleared class counters, shadow stacks, ``SHADOW_HITS``, ``SHADOW_ACCESS`` and
+``SHADOW_DROPS``, and then sets ``bist_done``, with ``bist_fail`` and
+``BIST_RESULT`` giving the lowest numbered failing macro. Macro numbers are
+``30b + i`` for macro ``i`` of bank ``b`` and 120 to 122 for the top's. A run
+ends within 3,000 cycles of the start.
 
 Resets
 ------
@@ -551,18 +561,23 @@ it must stay low for at least 8 cycles of its clock with the clock running.
 Core reset alone
    Clears the cache (an invalidation sweep of all 64 sets in every sub-bank,
    about 70 cycles after the synchronized reset ends), the class counters, the
-   shadow monitor, the request buffer and all queues, and resets every register
-   to its default. Outstanding requests are dropped without a response, and dirty
+   shadow monitor, the request buffer and all queues, drops any error arming
+   that a bank holds and has not yet used, and resets every register to its
+   default. Outstanding requests are dropped without a response, and dirty
    lines are lost. From reset until the sweep ends the slice returns no request
    credit, drives no ``mem_`` valid, holds ``mem_fill_ready`` low and holds the
    AXI ready signals low. The mesh stop empties its response buffer and resets
    its credits, and the memory agent drops its queue for this slice, with the
    same reset. An AXI transaction in flight when the core reset arrives ends with
-   SLVERR (a read returns zero) once the core reset is over, and has no effect.
+   SLVERR (a read returns zero) once the core reset is over, and has no effect,
+   unless its register access was made at least two core cycles before the
+   reset acted, in which case it answers normally.
 
 AXI reset alone
    Resets only the AXI front end: a transaction in flight is dropped without a
-   response. Registers, counters and traffic are untouched.
+   response, but a write whose address and data had both been accepted before
+   ``axi_rst_n`` fell takes effect. Registers, counters and traffic are
+   untouched, and an error arming already passed to a bank is kept.
 
 Test modes
 ----------

@@ -546,8 +546,8 @@ up(w0), up(r0,w1), up(r1,w0), down(r0,w1), down(r1,w0), up(r0). Each bank runs
 its own controller over its 30 macros and the top runs one over its three, all
 at core speed and in parallel. Every controller walks addresses 0 to 255, and a
 smaller macro acts only below its depth. The march takes 10 x 256 = 2,560
-cycles, and with the invalidation sweep and the handshakes a run takes about
-3,000 cycles.
+cycles, and with the invalidation sweep and the handshakes a run ends within
+3,000 cycles of the start.
 
 BIST clears every array, so a start is refused while the slice holds any
 request, miss, fill, writeback or response. The idle check covers the ingress
