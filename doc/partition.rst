@@ -26,7 +26,9 @@ Bank pins (``slc_bank``)
 
 Parameter ``SUB_BANKS`` (2, or 1). Every input except ``clk``, ``test_mode``,
 ``scan_en``, ``scan_in`` and ``out_ready`` is registered at the bank edge (the bank command
-register of cycle 2), and every output except ``scan_out`` is registered.
+register of cycle 2), and every output except ``scan_out`` is registered. With
+``SUB_BANKS`` at 1, ``fill_id[2]`` is ignored, and ``occ_count1``, bit 1 of
+``ecc_corrected`` and ``ecc_uncorrected``, and ``out_hdr[54]`` are 0.
 
 .. list-table::
    :header-rows: 1
@@ -138,7 +140,7 @@ register of cycle 2), and every output except ``scan_out`` is registered.
    * - ``busy``
      - out
      - 1
-     - some command, miss, fill, writeback or out transfer is held in the bank
+     - some command, miss, fill, writeback or out transfer is held in the bank. It follows the bank's state one cycle late, rising two cycles after ``cmd_valid`` and falling in the cycle after the bank holds nothing
    * - ``ecc_corrected``, ``ecc_uncorrected``
      - out
      - 2
