@@ -416,7 +416,9 @@ Tags carry a SEC-DED code on each way, and data a (72,64) SEC-DED code on each
 ``ECC_INJECT`` plants errors for test. Arming it in a bank corrupts the next tag
 word or the next data write that the bank makes after the arming: bit 0 is
 flipped (and bit 1 too for a double error) of the way's tag code word, or of the
-first 64-bit data word of the line written, as stored.
+first 64-bit data word of the line written, as stored. One arming plants one
+error. If both sub-banks of the bank write in the same cycle, the write of
+sub-bank 0 (fold bit ``f[0]`` of 0) takes it.
 
 Register port
 -------------

@@ -230,7 +230,7 @@ bank's intake gives it commands, and fills go straight to it.
    * - ``inject_tag``, ``inject_data``, ``inject_double``
      - in
      - 1
-     - levels: an error is armed
+     - levels: an error is armed (sub-bank 1's tag and data levels drop in a cycle in which sub-bank 0 plants)
    * - ``inject_tag_taken``, ``inject_data_taken``
      - out
      - 1

@@ -406,8 +406,10 @@ data.
 Each sub-bank reports corrected and uncorrectable events as one-cycle pulses,
 and the register block counts them. Error injection arms a bank to flip bit 0,
 and bit 1 for a double error, of the next tag code word or first data word that
-it writes for a request or a fill. The outcomes are listed in the interface
-specification, section Errors.
+it writes for a request or a fill. One arming plants one error. The two
+sub-banks write in the same phase of their slots, so when both write in one
+cycle, sub-bank 0 takes the error and sub-bank 1 is disarmed for that cycle.
+The outcomes are listed in the interface specification, section Errors.
 
 Replacement and the policy controller
 -------------------------------------

@@ -193,6 +193,13 @@ module slc_bank #(
     // The second sub-bank takes nothing when SUB_BANKS is 1
     wire second_used = (SUB_BANKS == 2);
 
+    // Sub-bank 1 is disarmed in a cycle in which sub-bank 0 plants, because
+    // both write in the same slot phase and would otherwise both take one
+    // arming. The path crosses the bank but starts only a few gates behind
+    // sub-bank 0's stage 2 registers.
+    wire tag_armed1  = inject_tag_armed & ~sub_tag_taken[0] & second_used;
+    wire data_armed1 = inject_data_armed & ~sub_data_taken[0] & second_used;
+
     slc_subbank #(
         .SUB_BANKS (SUB_BANKS),
         .SEED      (16'hACE1)
@@ -280,8 +287,8 @@ module slc_bank #(
         .busy              (sub1_busy),
         .ecc_corrected     (sub1_corrected),
         .ecc_uncorrected   (sub1_uncorrected),
-        .inject_tag        (inject_tag_armed & second_used),
-        .inject_data       (inject_data_armed & second_used),
+        .inject_tag        (tag_armed1),
+        .inject_data       (data_armed1),
         .inject_double     (inject_double_armed),
         .inject_tag_taken  (sub1_tag_taken),
         .inject_data_taken (sub1_data_taken),
