@@ -120,9 +120,10 @@ between the two bank rows.
        valids)
      - south
      - 674
-   * - fills to row 0 (data 512, ``fill_id`` 3, two bank valids)
+   * - fills to row 0 (data 512, ``fill_id`` 3, ``fill_poison``, two bank
+       valids)
      - north
-     - 517
+     - 518
    * - responses from row 1 (data 512, header 32, valid)
      - north
      - 545
@@ -203,7 +204,7 @@ Pins
      - M5, M7
      - spine's north end, 96 um
    * - south
-     - 1,094: memory outputs 579, memory inputs 515
+     - 1,095: memory outputs 579, memory inputs 516
      - M5, M7
      - spine's south end, 96 um
    * - west
@@ -218,7 +219,7 @@ which is one pin in about 3.3 tracks on M5 and 2.5 on M7. The M7 power straps
 stop short of the pin band at both ends of the spine. ``core_clk`` stands in
 the middle of the north pin band.
 
-Each bank has 1,353 pins, all on its spine edge on M4 and M6. They run from
+Each bank has 1,354 pins, all on its spine edge on M4 and M6. They run from
 north to south in data-flow order, in the groups below, and stand evenly from
 4 to 230 um along the edge, alternating between M4 and M6. The places are
 measured from the bank's south edge.
@@ -226,21 +227,21 @@ measured from the bank's south edge.
 ============  =====  ========================================================  ===============
 group         pins   contents                                                  place (um)
 ============  =====  ========================================================  ===============
-sideband in   29     policy 21, ``occ_class`` 4, ``bist_start``, injection 3   230.0 to 225.4
-command       652    ``cmd_valid``, ``cmd_req``, ``cmd_wbe``, ``cmd_wdata``    225.2 to 116.3
-fill          4      ``fill_valid``, ``fill_id``                               116.2 to 115.7
-control       54     clock, reset, test mode, scan enable, 25 chains           115.5 to 106.6
-out           580    out path, with ``out_ready``                              106.5 to 9.7
+sideband in   29     policy 21, ``occ_class`` 4, ``bist_start``, injection 3   230.0 to 225.3
+command       652    ``cmd_valid``, ``cmd_req``, ``cmd_wbe``, ``cmd_wdata``    225.2 to 116.4
+fill          5      ``fill_valid``, ``fill_id``, ``fill_poison``              116.2 to 115.6
+control       54     clock, reset, test mode, scan enable, 25 chains           115.4 to 106.6
+out           580    out path, with ``out_ready``                              106.4 to 9.7
 sideband out  34     ``cmd_credit``, occupancy 20, BIST 7, ``ready``,          9.5 to 4.0
                      ``busy``, ECC events 4
-total         1,353
+total         1,354
 ============  =====  ========================================================  ===============
 
-The 1,353 pins are 226 / 1,352 = 0.167 um apart, 677 and 676 on the two layers,
+The 1,354 pins are 226 / 1,353 = 0.167 um apart, 677 on each of the two layers,
 so each layer has a pin every 0.33 um, one in 7.0 tracks on M4 and one in 5.2 on M6.
 When the pins were grouped in the middle of the edge they reached 18 a micron,
 more than the top could route away from the bank (run 007). ``clk`` stands at
-115.5 um, near the middle of the edge, facing the group clock mux in the spine.
+115.4 um, near the middle of the edge, facing the group clock mux in the spine.
 MY keeps the vertical order, so all four banks present the same pin order to
 the spine.
 

@@ -27,7 +27,7 @@ Edges
      - 585 ps
    * - south, spine end
      - memory-side agent
-     - ``mem_`` (1,094), on M5 and M7
+     - ``mem_`` (1,095), on M5 and M7
      - ``core_clk``
      - 405 ps
    * - west
@@ -98,6 +98,9 @@ Memory-side agent
 The memory agent must:
 
 - return one fill for each read command, in the order of the read commands,
+- keep the ``poison`` mark of a writeback with its data, and set
+  ``mem_fill_poison`` with every fill of that line until a writeback without
+  the mark replaces the data,
 - take the data of a write command as the next transfer on ``mem_wb``,
 - keep the order of commands to the same line, so that a read command that
   follows a writeback of the same line returns the written data, even while
@@ -110,8 +113,9 @@ The agent may hold ``mem_cmd_ready`` and ``mem_wb_ready`` low for as long as it
 needs. It may wait for a writeback's data before taking the next command. It
 must not make the delivery of a fill wait for ``mem_cmd`` or ``mem_wb`` to move,
 but it need not worry about the reverse, because the slice takes every fill at
-once. A writeback whose line holds an uncorrectable word carries ``poison`` in
-``mem_cmd``, and the agent should keep that mark with the data.
+once. The poison mark is what keeps an uncorrectable word flagged after its
+line has left the slice: a line that comes back with it reads as uncorrectable
+until it is overwritten in full.
 
 Tester
 ------

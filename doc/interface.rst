@@ -121,6 +121,11 @@ Ports
      - 512
      - core
      - fill data of the oldest outstanding read command
+   * - ``mem_fill_poison``
+     - in
+     - 1
+     - core
+     - poison mark of the fill, transferred with ``mem_fill_data``
    * - ``axi_aw*``, ``axi_w*``, ``axi_b*``, ``axi_ar*``, ``axi_r*``
      - 
      -
@@ -288,14 +293,15 @@ transferred on ``mem_cmd``, at the earliest in the next cycle, and the data of
 writebacks follow in the order of their commands.
 
 The memory agent returns fills in the order of its read commands, one fill for
-each read command. It keeps the order of commands to the same line, including a
-writeback whose data is still waiting on ``mem_wb``: a read command that follows
-a writeback of the same line returns the written data. The slice never has two
-read commands of one line outstanding, and a read command of a line whose
-writeback has not yet been sent waits until that writeback command has been
-sent. ``mem_fill_ready`` is high whenever the slice is out of reset and its
-reset sweep has ended, because every fill has a buffer reserved when its read
-command was sent.
+each read command. It sets ``mem_fill_poison`` with a fill whose line was last
+written back with ``poison`` set, and clears it otherwise. It keeps the order of
+commands to the same line, including a writeback whose data is still waiting on
+``mem_wb``: a read command that follows a writeback of the same line returns the
+written data. The slice never has two read commands of one line outstanding, and
+a read command of a line whose writeback has not yet been sent waits until that
+writeback command has been sent. ``mem_fill_ready`` is high whenever the slice
+is out of reset and its reset sweep has ended, because every fill has a buffer
+reserved when its read command was sent.
 
 Cache behaviour
 ---------------
@@ -412,6 +418,12 @@ Tags carry a SEC-DED code on each way, and data a (72,64) SEC-DED code on each
   data.
 - An evicted dirty line with an uncorrectable word is written back with
   ``poison`` set.
+- A fill with ``mem_fill_poison`` set is installed so that every 64-bit word of
+  the line reads as uncorrectable. The read miss that it serves returns
+  ``error`` set and does not count in ``ECC_UNCORRECTED``. Later reads of the
+  line count as above and a partial write keeps its words uncorrectable. A
+  full-line write replaces the line with good data, also when it is the write
+  miss that the fill serves.
 
 ``ECC_INJECT`` plants errors for test. Arming it in a bank corrupts the next tag
 word or the next data write that the bank makes after the arming: bit 0 is

@@ -75,6 +75,10 @@ register of cycle 2), and every output except ``scan_out`` is registered.
      - in
      - 3
      - miss register of the fill: [2] sub-bank, [1:0] register
+   * - ``fill_poison``
+     - in
+     - 1
+     - with ``fill_valid``: memory returned the line with its poison mark, and every word is installed uncorrectable
    * - ``cmd_credit``
      - out
      - 1
@@ -191,10 +195,10 @@ bank's intake gives it commands, and fills go straight to it.
      - in
      - 96, 512, 64
      - the command
-   * - ``fill_valid``, ``fill_reg``, ``fill_data``
+   * - ``fill_valid``, ``fill_reg``, ``fill_data``, ``fill_poison``
      - in
-     - 1, 2, 512
-     - a fill for miss register ``fill_reg``, always accepted
+     - 1, 2, 512, 1
+     - a fill for miss register ``fill_reg`` with its poison mark, always accepted
    * - ``out_valid``, ``out_ready``
      - out, in
      - 1

@@ -306,11 +306,11 @@ Misses, fills and writebacks
 ----------------------------
 
 Each sub-bank has four miss registers. Each comes with a fill buffer entry
-(512 bits and a 64-bit byte mask) and a victim buffer entry (512 bits, line,
-class and poison), reserved together when the miss is taken. A write miss merges
-its bytes into the fill buffer entry at once, and the fill later supplies only
-the bytes not written. Full-line writes also fetch the line, as every miss sends
-one read command.
+(512 bits, a 64-bit byte mask and the fill's poison mark) and a victim buffer
+entry (512 bits, line, class and poison), reserved together when the miss is
+taken. A write miss merges its bytes into the fill buffer entry at once, and
+the fill later supplies only the bytes not written. Full-line writes also fetch
+the line, as every miss sends one read command.
 
 A fill is always accepted into the entry reserved for it, and it is installed
 ahead of any waiting request of its sub-bank. The victim is chosen only when the
@@ -344,10 +344,11 @@ including a writeback whose data is still waiting on ``mem_wb``.
 Memory returns fills in the order of its read commands. The memory interface
 keeps a queue of ``{bank, sub-bank, miss register}`` for every read command
 sent, 32 deep (4 banks x 2 sub-banks x 4 registers), and sends each fill to its
-bank on that bank's command data wires with ``fill_valid`` and ``fill_id``. A
-fill takes priority over a command to the same bank in that cycle and needs no
-credit. ``mem_fill_ready`` is high whenever the slice is out of reset and its
-sweep has ended, because every fill has its buffer reserved.
+bank on that bank's command data wires with ``fill_valid``, ``fill_id`` and the
+fill's poison mark (``fill_poison``). A fill takes priority over a command to
+the same bank in that cycle and needs no credit. ``mem_fill_ready`` is high
+whenever the slice is out of reset and its sweep has ended, because every fill
+has its buffer reserved.
 
 Credits and buffers
 -------------------
@@ -402,6 +403,17 @@ into an uncorrectable word keeps the word uncorrectable, so merging new bytes
 cannot launder bad data, and an evicted dirty line with an uncorrectable word
 leaves with the poison bit set. A full-line write replaces the word with good
 data.
+
+When a line that left with the poison bit is fetched again, memory returns it
+with its poison mark (``mem_fill_poison``). Such a fill is installed with two
+check bits of every word flipped, as a merge into an uncorrectable word is, so
+the line is flagged on every later read and leaves with the poison bit again
+when it is evicted dirty. The read miss that the fill serves is answered with
+the error flag but not counted as an uncorrectable event, because the slice
+decoded nothing. Every later read of the line counts once, like a read of any
+line with an uncorrectable word. A partial write miss merges its bytes into the
+uncorrectable words, and a full-line write miss keeps none of the fill's bytes
+and installs good data.
 
 Each sub-bank reports corrected and uncorrectable events as one-cycle pulses,
 and the register block counts them. Error injection arms a bank to flip bit 0,

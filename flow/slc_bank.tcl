@@ -39,12 +39,12 @@ set macro_halo 1.0
 # Pins, in data-flow order from north to south, spread evenly over the whole
 # spine edge and alternating between M4 and M6. Grouped in the middle of the
 # edge they reached 18 a micron, which the top could not fan out. Spread, the
-# 1,353 pins stand one every 0.167 um, so each layer has a pin in every 7.0
+# 1,354 pins stand one every 0.167 um, so each layer has a pin in every 7.0
 # M4 or 5.2 M6 tracks.
 set pin_groups {
     sideband_in  {policy_* occ_class* bist_start inject_*}
     command      {cmd_valid cmd_req* cmd_wbe* cmd_wdata*}
-    fill         {fill_valid fill_id*}
+    fill         {fill_valid fill_id* fill_poison}
     control      {clk rst_n test_mode scan_en scan_in* scan_out*}
     out          {out_ready out_valid out_kind* out_hdr* out_data*}
     sideband_out {cmd_credit occ_count* bist_done bist_fail* ready busy ecc_*}

@@ -61,7 +61,7 @@ set pin_groups {
     clocks    {core_clk axi_clk core_rst_n axi_rst_n}
     mesh_out  {mesh_req_credit mesh_rsp_valid mesh_rsp_hdr* mesh_rsp_data*}
     mem_out   {mem_cmd_valid mem_cmd[[]* mem_wb_valid mem_wb_data* mem_fill_ready}
-    mem_in    {mem_cmd_ready mem_wb_ready mem_fill_valid mem_fill_data*}
+    mem_in    {mem_cmd_ready mem_wb_ready mem_fill_valid mem_fill_data* mem_fill_poison}
     axi       {axi_*}
     test      {test_clk test_mode scan_en}
     scan      {scan_in* scan_out*}

@@ -24,6 +24,7 @@ module slc_bank #(
     input  wire [63:0]  cmd_wbe,
     input  wire         fill_valid,
     input  wire [2:0]   fill_id,
+    input  wire         fill_poison,
     output wire         cmd_credit,
 
     output wire         out_valid,
@@ -91,6 +92,12 @@ module slc_bank #(
         edge_policy_pair  <= {policy_promote, policy_insert};
         edge_occ_class    <= occ_class;
     end
+
+    // Poison mark of a fill, in step with the intake's fill registers
+    reg edge_fill_poison;
+
+    always @(posedge clk)
+        edge_fill_poison <= fill_poison;
 
     // Probability table, {P_promote, P_insert} of class c in bits 16c+15:16c
     reg [255:0] policy_table;
@@ -215,6 +222,7 @@ module slc_bank #(
         .fill_valid        (sub_fill_valid[0]),
         .fill_reg          (sub_fill_reg),
         .fill_data         (sub_fill_data),
+        .fill_poison       (edge_fill_poison),
         .out_valid         (sub_out_valid[0]),
         .out_ready         (sub_out_ready[0]),
         .out_kind          (sub_out_kind[1:0]),
@@ -274,6 +282,7 @@ module slc_bank #(
         .fill_valid        (sub_fill_valid[1] & second_used),
         .fill_reg          (sub_fill_reg),
         .fill_data         (sub_fill_data),
+        .fill_poison       (edge_fill_poison),
         .out_valid         (sub1_out_valid),
         .out_ready         (sub_out_ready[1] & second_used),
         .out_kind          (sub1_kind),

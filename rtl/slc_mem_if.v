@@ -24,10 +24,12 @@ module slc_mem_if (
     input  wire          mem_fill_valid,
     output wire          mem_fill_ready,
     input  wire [511:0]  mem_fill_data,
+    input  wire          mem_fill_poison,
 
     output reg  [3:0]    fill_valid,
     output wire [2:0]    fill_id,
     output reg  [511:0]  fill_data,
+    output reg           fill_poison,
 
     output wire          busy
 );
@@ -154,8 +156,9 @@ module slc_mem_if (
 
     // Loaded every cycle to keep the fill pin off the wide enable
     always @(posedge clk) begin
-        fill_data  <= mem_fill_data;
-        fill_route <= route_head[2:0];
+        fill_data   <= mem_fill_data;
+        fill_poison <= mem_fill_poison;
+        fill_route  <= route_head[2:0];
     end
 
     assign fill_id = fill_route;

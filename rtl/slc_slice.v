@@ -28,6 +28,7 @@ module slc_slice (
     input  wire         mem_fill_valid,
     output wire         mem_fill_ready,
     input  wire [511:0] mem_fill_data,
+    input  wire         mem_fill_poison,
 
     input  wire         axi_awvalid,
     output wire         axi_awready,
@@ -134,6 +135,7 @@ module slc_slice (
     wire [255:0]  cmd_wbe;
     wire [3:0]    fill_valid;
     wire [11:0]   fill_id;
+    reg  [3:0]    fill_poison;
     wire [3:0]    cmd_credit;
     wire [3:0]    out_valid;
     wire [7:0]    out_kind;
@@ -180,6 +182,7 @@ module slc_slice (
     wire [3:0]    route_fill_valid;
     wire [2:0]    route_fill_id;
     wire [511:0]  route_fill_data;
+    wire          route_fill_poison;
 
     slc_ingress u_ingress (
         .clk             (core_tree_clk),
@@ -248,11 +251,17 @@ module slc_slice (
         .mem_fill_valid (mem_fill_valid),
         .mem_fill_ready (mem_fill_ready),
         .mem_fill_data  (mem_fill_data),
+        .mem_fill_poison (mem_fill_poison),
         .fill_valid     (route_fill_valid),
         .fill_id        (route_fill_id),
         .fill_data      (route_fill_data),
+        .fill_poison    (route_fill_poison),
         .busy           (memory_busy)
     );
+
+    // Fill poison to the banks, in step with the ingress dispatch registers
+    always @(posedge core_tree_clk)
+        fill_poison <= route_fill_valid & {4{route_fill_poison}};
 
     // Idle for a BIST start
     // The request pin is left out to keep it off the start logic: a request that
@@ -321,6 +330,7 @@ module slc_slice (
         .cmd_wbe         (cmd_wbe[63:0]),
         .fill_valid      (fill_valid[0]),
         .fill_id         (fill_id[2:0]),
+        .fill_poison     (fill_poison[0]),
         .cmd_credit      (cmd_credit[0]),
         .out_valid       (out_valid[0]),
         .out_kind        (out_kind[1:0]),
@@ -360,6 +370,7 @@ module slc_slice (
         .cmd_wbe         (cmd_wbe[127:64]),
         .fill_valid      (fill_valid[1]),
         .fill_id         (fill_id[5:3]),
+        .fill_poison     (fill_poison[1]),
         .cmd_credit      (cmd_credit[1]),
         .out_valid       (out_valid[1]),
         .out_kind        (out_kind[3:2]),
@@ -399,6 +410,7 @@ module slc_slice (
         .cmd_wbe         (cmd_wbe[191:128]),
         .fill_valid      (fill_valid[2]),
         .fill_id         (fill_id[8:6]),
+        .fill_poison     (fill_poison[2]),
         .cmd_credit      (cmd_credit[2]),
         .out_valid       (out_valid[2]),
         .out_kind        (out_kind[5:4]),
@@ -438,6 +450,7 @@ module slc_slice (
         .cmd_wbe         (cmd_wbe[255:192]),
         .fill_valid      (fill_valid[3]),
         .fill_id         (fill_id[11:9]),
+        .fill_poison     (fill_poison[3]),
         .cmd_credit      (cmd_credit[3]),
         .out_valid       (out_valid[3]),
         .out_kind        (out_kind[7:6]),

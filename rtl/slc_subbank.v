@@ -24,6 +24,7 @@ module slc_subbank #(
     input  wire         fill_valid,
     input  wire [1:0]   fill_reg,
     input  wire [511:0] fill_data,
+    input  wire         fill_poison,
 
     // A read hit taken in cycle 3 (the tag read) is offered here in cycle 8,
     // with out_valid from a register. The bank's out arbiter grants it in the
@@ -231,6 +232,7 @@ module slc_subbank #(
     wire [63:0]  miss_ids;
     wire [31:0]   miss_sources;
     wire [2047:0] fill_lines;
+    wire [3:0]    fill_poison_flags;
     wire [183:0]  victim_lines;
     wire [15:0]   victim_classes;
     wire [3:0]    victim_poison_flags;
@@ -749,6 +751,7 @@ module slc_subbank #(
     wire        next_merge = phase ? (e3_valid & e3_kind == KIND_PARTIAL) : (e4_valid & e4_kind == KIND_PARTIAL);
     wire [1:0]  next_index = phase ? e3_index : e4_index;
     wire [511:0] next_line = fill_lines[512*next_index +: 512];
+    wire        next_poison = next_fill & fill_poison_flags[next_index];
 
     wire [255:0] next_bytes = next_fill ? (phase ? next_line[255:0] : next_line[511:256]) :
                               ~phase    ? s2_wdata[511:256] :
@@ -757,17 +760,20 @@ module slc_subbank #(
 
     reg         write_low;
     reg [3:0]   write_merge;
+    reg [3:0]   write_poison;
     reg [255:0] write_bytes;
     reg [31:0]  write_mask;
     wire        write_clk;
 
     always @(posedge clk) begin
         if (!rst_n) begin
-            write_low   <= 1'b0;
-            write_merge <= 4'd0;
+            write_low    <= 1'b0;
+            write_merge  <= 4'd0;
+            write_poison <= 4'd0;
         end else begin
-            write_low   <= low_next;
-            write_merge <= {4{next_merge}};
+            write_low    <= low_next;
+            write_merge  <= {4{next_merge}};
+            write_poison <= {4{next_poison}};
         end
     end
 
@@ -929,15 +935,15 @@ module slc_subbank #(
             // correction stays out of this path. The code is linear, and the
             // check bits of a single corrected data bit are the syndrome, so
             // the syndrome is added when that bit survives the merge. A merge
-            // into an uncorrectable word flips two check bits, so the word
-            // still reads as uncorrectable.
+            // into an uncorrectable word, and every word of a poisoned fill,
+            // gets two check bits flipped, so that it reads as uncorrectable.
             slc_data_ecc_encode u_encode (
                 .data  (merged_raw[64*w +: 64]),
                 .check (check)
             );
 
             assign write_check[8*w +: 8] = check ^ ({8{kept_flip}} & raw_syndrome[8*w +: 8]) ^
-                                           {6'd0, {2{write_merge[w] & clean_bad[w]}}};
+                                           {6'd0, {2{(write_merge[w] & clean_bad[w]) | write_poison[w]}}};
 
             assign stored_data[64*w +: 64] = write_data[64*w +: 64] ^ flip;
         end
@@ -1129,6 +1135,7 @@ module slc_subbank #(
         .fill_valid            (fill_valid),
         .fill_reg              (fill_reg),
         .fill_data             (fill_data),
+        .fill_poison           (fill_poison),
         .fill_waiting          (fill_waiting),
         .install_issue         (issue_fill & ~issue_replay),
         .install_issue_index   (fill_index),
@@ -1154,6 +1161,7 @@ module slc_subbank #(
         .ids                   (miss_ids),
         .sources               (miss_sources),
         .fill_lines            (fill_lines),
+        .fill_poison_flags     (fill_poison_flags),
         .victim_lines          (victim_lines),
         .victim_classes        (victim_classes),
         .victim_poison_flags   (victim_poison_flags),
@@ -1182,6 +1190,7 @@ module slc_subbank #(
         .ids                   (miss_ids),
         .sources               (miss_sources),
         .fill_lines            (fill_lines),
+        .fill_poison           (fill_poison_flags),
         .victim_lines          (victim_lines),
         .victim_classes        (victim_classes),
         .victim_poison         (victim_poison_flags),

@@ -31,6 +31,7 @@ module slc_subbank_miss (
     input  wire          fill_valid,
     input  wire [1:0]    fill_reg,
     input  wire [511:0]  fill_data,
+    input  wire          fill_poison,
     output wire [3:0]    fill_waiting,
     input  wire          install_issue,
     input  wire [1:0]    install_issue_index,
@@ -63,6 +64,7 @@ module slc_subbank_miss (
     output wire [63:0]   ids,
     output wire [31:0]   sources,
     output wire [2047:0] fill_lines,
+    output wire [3:0]    fill_poison_flags,
     output wire [183:0]  victim_lines,
     output wire [15:0]   victim_classes,
     output wire [3:0]    victim_poison_flags,
@@ -80,6 +82,7 @@ module slc_subbank_miss (
     reg [3:0] writeback_owed;
     reg [3:0] victim_complete;
     reg [3:0] poison;
+    reg [3:0] fill_poisoned;
 
     reg [45:0]  line         [0:3];
     reg [3:0]   line_class   [0:3];
@@ -165,6 +168,8 @@ module slc_subbank_miss (
                 victim_line[i]  <= install_victim_line;
                 victim_class[i] <= install_victim_class;
             end
+            if (fill_hit[i])
+                fill_poisoned[i] <= fill_poison;
             if (low_hit[i])
                 poison[i] <= victim_poison;
             else if (high_hit[i])
@@ -240,6 +245,9 @@ module slc_subbank_miss (
             assign victim_classes[4*e +: 4]        = victim_class[e];
             assign victim_poison_flags[e]          = poison[e];
             assign victim_lines_data[512*e +: 512] = {victim_high, victim_low};
+
+            // A full-line write miss keeps no byte of a poisoned fill
+            assign fill_poison_flags[e] = fill_poisoned[e] & ~&fill_mask;
         end
     endgenerate
 

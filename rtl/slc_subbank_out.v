@@ -31,6 +31,7 @@ module slc_subbank_out (
     input  wire [63:0]   ids,
     input  wire [31:0]   sources,
     input  wire [2047:0] fill_lines,
+    input  wire [3:0]    fill_poison,
     input  wire [183:0]  victim_lines,
     input  wire [15:0]   victim_classes,
     input  wire [3:0]    victim_poison,
@@ -138,8 +139,8 @@ module slc_subbank_out (
             end
             // Response of an installed fill, never a hit
             if (pick_response[i])
-                out_hdr[31:0] = {1'b0, 1'b0, 1'b0, writes[i], classes[4*i +: 4],
-                                 sources[8*i +: 8], ids[16*i +: 16]};
+                out_hdr[31:0] = {1'b0, fill_poison[i] & ~writes[i], 1'b0, writes[i],
+                                 classes[4*i +: 4], sources[8*i +: 8], ids[16*i +: 16]};
         end
     end
 

@@ -31,7 +31,7 @@ set_output_delay {*}$core_outside -max 585 $mesh_outputs
 set_output_delay {*}$core_outside -min 0 $mesh_outputs
 
 # south edge, memory-side agent
-set mem_inputs [get_ports {mem_cmd_ready mem_wb_ready mem_fill_valid mem_fill_data[*]}]
+set mem_inputs [get_ports {mem_cmd_ready mem_wb_ready mem_fill_valid mem_fill_data[*] mem_fill_poison}]
 set mem_outputs [get_ports {mem_cmd_valid mem_cmd[*] mem_wb_valid mem_wb_data[*] mem_fill_ready}]
 set_input_delay {*}$core_outside -max 405 $mem_inputs
 set_input_delay {*}$core_outside -min 0 $mem_inputs

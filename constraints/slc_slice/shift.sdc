@@ -62,7 +62,7 @@ set_output_delay {*}$top_outside -max 3333 $chain_out
 set_output_delay {*}$top_outside -min 0 $chain_out
 
 # functional pins meet the top's own registers, which shift on the top's clock
-set functional_inputs [get_ports {mesh_req_valid mesh_req[*] mesh_req_wdata[*] mesh_req_wbe[*] mesh_rsp_credit mem_cmd_ready mem_wb_ready mem_fill_valid mem_fill_data[*] axi_awvalid axi_awaddr[*] axi_wvalid axi_wdata[*] axi_wstrb[*] axi_bready axi_arvalid axi_araddr[*] axi_rready}]
+set functional_inputs [get_ports {mesh_req_valid mesh_req[*] mesh_req_wdata[*] mesh_req_wbe[*] mesh_rsp_credit mem_cmd_ready mem_wb_ready mem_fill_valid mem_fill_data[*] mem_fill_poison axi_awvalid axi_awaddr[*] axi_wvalid axi_wdata[*] axi_wstrb[*] axi_bready axi_arvalid axi_araddr[*] axi_rready}]
 set functional_outputs [get_ports {mesh_req_credit mesh_rsp_valid mesh_rsp_hdr[*] mesh_rsp_data[*] mem_cmd_valid mem_cmd[*] mem_wb_valid mem_wb_data[*] mem_fill_ready axi_awready axi_wready axi_bvalid axi_bresp[*] axi_arready axi_rvalid axi_rdata[*] axi_rresp[*]}]
 set_input_delay {*}$top_outside -max 3333 $functional_inputs
 set_input_delay {*}$top_outside -min 0 $functional_inputs
