@@ -77,6 +77,10 @@ register of cycle 2), and every output except ``scan_out`` is registered. With
      - in
      - 3
      - miss register of the fill: [2] sub-bank, [1:0] register
+   * - ``fill_poison``
+     - in
+     - 1
+     - with ``fill_valid``: memory returned the line with its poison mark, and every word is installed uncorrectable
    * - ``cmd_credit``
      - out
      - 1
@@ -193,10 +197,10 @@ bank's intake gives it commands, and fills go straight to it.
      - in
      - 96, 512, 64
      - the command
-   * - ``fill_valid``, ``fill_reg``, ``fill_data``
+   * - ``fill_valid``, ``fill_reg``, ``fill_data``, ``fill_poison``
      - in
-     - 1, 2, 512
-     - a fill for miss register ``fill_reg``, always accepted
+     - 1, 2, 512, 1
+     - a fill for miss register ``fill_reg`` with its poison mark, always accepted
    * - ``out_valid``, ``out_ready``
      - out, in
      - 1
@@ -232,7 +236,7 @@ bank's intake gives it commands, and fills go straight to it.
    * - ``inject_tag``, ``inject_data``, ``inject_double``
      - in
      - 1
-     - levels: an error is armed
+     - levels: an error is armed (sub-bank 1's tag and data levels drop in a cycle in which sub-bank 0 plants)
    * - ``inject_tag_taken``, ``inject_data_taken``
      - out
      - 1

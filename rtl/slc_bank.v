@@ -24,6 +24,7 @@ module slc_bank #(
     input  wire [63:0]  cmd_wbe,
     input  wire         fill_valid,
     input  wire [2:0]   fill_id,
+    input  wire         fill_poison,
     output wire         cmd_credit,
 
     output wire         out_valid,
@@ -91,6 +92,12 @@ module slc_bank #(
         edge_policy_pair  <= {policy_promote, policy_insert};
         edge_occ_class    <= occ_class;
     end
+
+    // Poison mark of a fill, in step with the intake's fill registers
+    reg edge_fill_poison;
+
+    always @(posedge clk)
+        edge_fill_poison <= fill_poison;
 
     // Probability table, {P_promote, P_insert} of class c in bits 16c+15:16c
     reg [255:0] policy_table;
@@ -193,6 +200,13 @@ module slc_bank #(
     // The second sub-bank takes nothing when SUB_BANKS is 1
     wire second_used = (SUB_BANKS == 2);
 
+    // Sub-bank 1 is disarmed in a cycle in which sub-bank 0 plants, because
+    // both write in the same slot phase and would otherwise both take one
+    // arming. The path crosses the bank but starts only a few gates behind
+    // sub-bank 0's stage 2 registers.
+    wire tag_armed1  = inject_tag_armed & ~sub_tag_taken[0] & second_used;
+    wire data_armed1 = inject_data_armed & ~sub_data_taken[0] & second_used;
+
     slc_subbank #(
         .SUB_BANKS (SUB_BANKS),
         .SEED      (16'hACE1)
@@ -208,6 +222,7 @@ module slc_bank #(
         .fill_valid        (sub_fill_valid[0]),
         .fill_reg          (sub_fill_reg),
         .fill_data         (sub_fill_data),
+        .fill_poison       (edge_fill_poison),
         .out_valid         (sub_out_valid[0]),
         .out_ready         (sub_out_ready[0]),
         .out_kind          (sub_out_kind[1:0]),
@@ -267,6 +282,7 @@ module slc_bank #(
         .fill_valid        (sub_fill_valid[1] & second_used),
         .fill_reg          (sub_fill_reg),
         .fill_data         (sub_fill_data),
+        .fill_poison       (edge_fill_poison),
         .out_valid         (sub1_out_valid),
         .out_ready         (sub_out_ready[1] & second_used),
         .out_kind          (sub1_kind),
@@ -280,8 +296,8 @@ module slc_bank #(
         .busy              (sub1_busy),
         .ecc_corrected     (sub1_corrected),
         .ecc_uncorrected   (sub1_uncorrected),
-        .inject_tag        (inject_tag_armed & second_used),
-        .inject_data       (inject_data_armed & second_used),
+        .inject_tag        (tag_armed1),
+        .inject_data       (data_armed1),
         .inject_double     (inject_double_armed),
         .inject_tag_taken  (sub1_tag_taken),
         .inject_data_taken (sub1_data_taken),
