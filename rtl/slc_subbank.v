@@ -237,6 +237,7 @@ module slc_subbank #(
     wire [2047:0] victim_data;
     wire          miss_busy;
     wire [1:0]    queued;
+    wire          queue_leaving;
 
     // Stage 2 decisions
 
@@ -436,9 +437,11 @@ module slc_subbank #(
     wire entries_ok   = s2_request ? two_free : |miss_free;
     wire same_line    = s2_request & (s2_line == req_line);
 
-    // Out queue entries not yet promised to a request on its way
+    // Out queue entries not yet promised to a request on its way. An entry
+    // that leaves in this cycle counts as free. Its grant comes from bank
+    // registers, so the term is early.
     reg  [1:0] promised;
-    wire       queue_ok = ({1'b0, queued} + {1'b0, promised}) < 3'd2;
+    wire       queue_ok = ({1'b0, queued} - {2'b00, queue_leaving} + {1'b0, promised}) < 3'd3;
 
     wire slot_free  = open & ~cancel & ~skip;
     wire issue_fill = slot_free & |fill_waiting;
@@ -1170,6 +1173,7 @@ module slc_subbank #(
         .pipe_header           (response_header),
         .pipe_data             (response_data),
         .queued                (queued),
+        .leaving               (queue_leaving),
         .command_pending_next  (command_pending_next),
         .response_pending_next (response_pending_next),
         .writeback_ready_next  (writeback_ready_next),

@@ -1,12 +1,14 @@
-// Out path of a sub-bank: a two-entry response queue and the pick of the next item
+// Out path of a sub-bank: a three-entry response queue and the pick of the next item
 //
 // Responses from the pipeline go straight out when the queue is empty and the
 // bank takes them, and into the queue otherwise. The issue logic reserves a
 // queue entry for every request it starts, so the pipeline never waits here.
-// Items owed by the miss registers (read commands, writebacks, responses of
-// installed fills) come from their own buffers and go when the queue and the
-// pipeline have nothing. The pick and out_valid are registered, computed from
-// the next values of the flags they depend on.
+// Three entries let a sub-bank start a request in every slot, because a read
+// hit reaches the queue five cycles after its issue. Items owed by the miss
+// registers (read commands, writebacks, responses of installed fills) come
+// from their own buffers and go when the queue and the pipeline have nothing.
+// The pick and out_valid are registered, computed from the next values of the
+// flags they depend on.
 module slc_subbank_out (
     input  wire          clk,
     input  wire          rst_n,
@@ -17,6 +19,7 @@ module slc_subbank_out (
     input  wire [31:0]   pipe_header,
     input  wire [511:0]  pipe_data,
     output wire [1:0]    queued,
+    output wire          leaving,
 
     input  wire [3:0]    command_pending_next,
     input  wire [3:0]    response_pending_next,
@@ -43,10 +46,10 @@ module slc_subbank_out (
     input  wire          out_ready
 );
 
-    // Queue state
+    // Queue state, with one-hot pointers
     reg [1:0] count;
-    reg       read_pointer;
-    reg       write_pointer;
+    reg [2:0] read_slot;
+    reg [2:0] write_slot;
 
     wire [31:0]  head_header;
     wire [511:0] head_data;
@@ -162,14 +165,14 @@ module slc_subbank_out (
     wire enqueue = pipe_valid & ~(pick_pipe & out_ready);
     wire dequeue = pick_queue & out_ready;
 
-    wire [1:0] entry_load = {2{enqueue}} & {write_pointer, ~write_pointer};
+    wire [2:0] entry_load = {3{enqueue}} & write_slot;
 
-    reg [31:0]  entry_header [0:1];
-    reg [511:0] entry_data   [0:1];
+    reg [31:0]  entry_header [0:2];
+    reg [511:0] entry_data   [0:2];
 
     genvar e;
     generate
-        for (e = 0; e < 2; e = e + 1) begin : g_entry
+        for (e = 0; e < 3; e = e + 1) begin : g_entry
             reg [31:0]  header;
             reg [511:0] data;
             wire        entry_clk;
@@ -193,22 +196,29 @@ module slc_subbank_out (
         end
     endgenerate
 
-    assign head_header = entry_header[read_pointer];
-    assign head_data   = entry_data[read_pointer];
+    assign head_header = ({32{read_slot[0]}} & entry_header[0]) |
+                         ({32{read_slot[1]}} & entry_header[1]) |
+                         ({32{read_slot[2]}} & entry_header[2]);
+    assign head_data   = ({512{read_slot[0]}} & entry_data[0]) |
+                         ({512{read_slot[1]}} & entry_data[1]) |
+                         ({512{read_slot[2]}} & entry_data[2]);
 
     always @(posedge clk) begin
         if (!rst_n) begin
-            count         <= 2'd0;
-            read_pointer  <= 1'b0;
-            write_pointer <= 1'b0;
+            count      <= 2'd0;
+            read_slot  <= 3'b001;
+            write_slot <= 3'b001;
         end else begin
-            count         <= count_next;
-            read_pointer  <= read_pointer ^ dequeue;
-            write_pointer <= write_pointer ^ enqueue;
+            count <= count_next;
+            if (dequeue)
+                read_slot <= {read_slot[1:0], read_slot[2]};
+            if (enqueue)
+                write_slot <= {write_slot[1:0], write_slot[2]};
         end
     end
 
     assign queued     = count;
+    assign leaving    = dequeue;
     assign count_next = count + {1'b0, enqueue} - {1'b0, dequeue};
 
 endmodule
