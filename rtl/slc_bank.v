@@ -252,9 +252,12 @@ module slc_bank #(
     wire         sub1_tag_taken;
     wire         sub1_data_taken;
 
+    // The second sub-bank runs its slots a cycle later than the first, so
+    // that the two take commands and return credits in alternate cycles.
     slc_subbank #(
         .SUB_BANKS (SUB_BANKS),
-        .SEED      (16'h5EED)
+        .SEED      (16'h5EED),
+        .PHASE     (1'b1)
     ) u_subbank1 (
         .clk               (clk),
         .rst_n             (bank_rst_n),

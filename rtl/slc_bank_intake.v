@@ -257,24 +257,18 @@ module slc_bank_intake #(
         end
     end
 
-    // Credits, at most one pulse a cycle. The handshakes are registered first
-    // because the sub-bank's ready settles late.
-    reg  [1:0] freed;
-    reg  [2:0] owed;
-    wire [2:0] total = owed + {2'b00, freed[0]} + {2'b00, freed[1]};
-
+    // Credits. A credit leaves in the cycle after the handshake, because its
+    // slot is free two cycles before the earliest command that the credit
+    // lets in can reach the edge register. The sub-banks run their slots a
+    // cycle apart and take commands in alternate cycles, so one pulse a cycle
+    // carries every credit.
     always @(posedge clk) begin
-        if (!rst_n) begin
-            freed      <= 2'b00;
-            owed       <= 3'd0;
+        if (!rst_n)
             cmd_credit <= 1'b0;
-        end else begin
-            freed      <= {taken1, taken0};
-            cmd_credit <= |total;
-            owed       <= total - {2'b00, |total};
-        end
+        else
+            cmd_credit <= taken0 | taken1;
     end
 
-    assign busy = edge_cmd | edge_fill | (|slot_valid) | (|freed) | (|owed);
+    assign busy = edge_cmd | edge_fill | (|slot_valid);
 
 endmodule

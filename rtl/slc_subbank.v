@@ -9,7 +9,8 @@
 // leaves the next slot empty.
 module slc_subbank #(
     parameter        SUB_BANKS = 2,
-    parameter [15:0] SEED      = 16'hACE1
+    parameter [15:0] SEED      = 16'hACE1,
+    parameter        PHASE     = 1'b0
 ) (
     input  wire         clk,
     input  wire         rst_n,
@@ -118,7 +119,7 @@ module slc_subbank #(
 
     always @(posedge clk) begin
         if (!rst_n) begin
-            phase     <= 1'b0;
+            phase     <= PHASE;
             sweeping  <= 1'b1;
             sweep_set <= 6'd0;
             ready     <= 1'b0;
