@@ -2,7 +2,9 @@
 // the memory interface, the control block, the reset synchronizers and the test clock generator
 // with the group clock muxes. In test mode every bank and the top's own logic are clocked from
 // test_clk through their group gates instead of core_clk and axi_clk.
-module slc_slice (
+module slc_slice #(
+    parameter SUB_BANKS = 2
+) (
     input  wire         core_clk,
     input  wire         axi_clk,
     input  wire         test_clk,
@@ -181,7 +183,9 @@ module slc_slice (
     wire [2:0]    route_fill_id;
     wire [511:0]  route_fill_data;
 
-    slc_ingress u_ingress (
+    slc_ingress #(
+        .SUB_BANKS (SUB_BANKS)
+    ) u_ingress (
         .clk             (core_tree_clk),
         .rst_n           (core_rst_sync_n),
         .mesh_req_valid  (mesh_req_valid),
@@ -308,7 +312,9 @@ module slc_slice (
     );
 
     // Banks
-    slc_bank u_bank0 (
+    slc_bank #(
+        .SUB_BANKS (SUB_BANKS)
+    ) u_bank0 (
         .clk             (bank_clk[0]),
         .rst_n           (bank_rst_n[0]),
         .test_mode       (test_mode),
@@ -347,7 +353,9 @@ module slc_slice (
         .inject_double   (inject_double[0])
     );
 
-    slc_bank u_bank1 (
+    slc_bank #(
+        .SUB_BANKS (SUB_BANKS)
+    ) u_bank1 (
         .clk             (bank_clk[1]),
         .rst_n           (bank_rst_n[1]),
         .test_mode       (test_mode),
@@ -386,7 +394,9 @@ module slc_slice (
         .inject_double   (inject_double[1])
     );
 
-    slc_bank u_bank2 (
+    slc_bank #(
+        .SUB_BANKS (SUB_BANKS)
+    ) u_bank2 (
         .clk             (bank_clk[2]),
         .rst_n           (bank_rst_n[2]),
         .test_mode       (test_mode),
@@ -425,7 +435,9 @@ module slc_slice (
         .inject_double   (inject_double[2])
     );
 
-    slc_bank u_bank3 (
+    slc_bank #(
+        .SUB_BANKS (SUB_BANKS)
+    ) u_bank3 (
         .clk             (bank_clk[3]),
         .rst_n           (bank_rst_n[3]),
         .test_mode       (test_mode),
