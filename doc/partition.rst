@@ -78,7 +78,7 @@ register of cycle 2), and every output except ``scan_out`` is registered.
    * - ``cmd_credit``
      - out
      - 1
-     - one pulse for each command slot freed; the top's count for each bank resets to 4
+     - one pulse for each command slot freed, in the cycle after the sub-bank takes the command, and used unregistered by the top's pick; the top's count for each bank resets to 4
    * - ``out_valid``
      - out
      - 1
@@ -165,8 +165,10 @@ check-bit arrays of groups 0 to 3.
 Sub-bank (``slc_subbank``)
 --------------------------
 
-Parameters ``SUB_BANKS`` and ``SEED`` (the LFSR's start value, never zero). The
-bank's intake gives it commands, and fills go straight to it.
+Parameters ``SUB_BANKS``, ``SEED`` (the LFSR's start value, never zero) and
+``PHASE`` (the slot phase after reset, 1 for the second sub-bank of a bank, so
+that the two work a cycle apart). The bank's intake gives it commands, and fills
+go straight to it.
 
 .. list-table::
    :header-rows: 1

@@ -24,8 +24,8 @@ Sizes and rates
 
 256 KB in 64-byte lines is 4,096 lines, and at 8 ways that is 512 sets. Four
 banks of two sub-banks give eight sub-banks of 64 sets each. The sizing
-parameter ``SUB_BANKS`` may also be 1, which leaves one sub-bank per bank, 256
-sets and 128 KB.
+parameter ``SUB_BANKS`` of ``slc_slice``, which passes it to the banks, may also
+be 1, which leaves one sub-bank per bank, 256 sets and 128 KB.
 
 The ports carry one 64-byte line per core cycle in each direction, which is
 71 GB/s at 1.11 GHz. A sub-bank works in fixed two-cycle slots and delivers at
@@ -34,6 +34,36 @@ arrays therefore run at a quarter of their slot rate when the ports are full,
 and that margin absorbs fills, partial writes (which take two slots), replays
 and uneven spreading over the sub-banks. With ``SUB_BANKS`` at 1 the arrays can
 still deliver two lines per cycle, so the port rate holds.
+
+Traffic that stays in one bank is limited by the bank. A sub-bank starts a
+lookup in every slot while it has requests, so read hits to the lines of one
+sub-bank come back at one line every two cycles. The two sub-banks of a bank run
+their slots a cycle apart, and with work for both a bank takes about one command
+per cycle, which is what its out register carries. How close it comes depends on
+how evenly the requests alternate between the two sub-banks, because each takes
+a command only every other cycle and the request buffer can reorder only the
+requests that it holds. The table gives the rates that verification checks,
+measured at the north pins with a request in every cycle that holds a request
+credit and each response credit returned in the cycle after its response.
+
+.. list-table::
+   :header-rows: 1
+
+   * - read hits
+     - lines per cycle
+   * - to 32 lines of one sub-bank, in random order
+     - at least 0.49
+   * - to 64 lines of one bank, 32 in each sub-bank, every line once in each
+       round of 64 requests, in random order
+     - at least 0.95
+   * - to the same 64 lines, each request to a line drawn at random
+     - about 0.92, and at least 0.85 over 1,000 responses
+   * - to the lines of one bank with ``SUB_BANKS`` at 1
+     - at least 0.49
+
+With lines drawn at random, runs of requests to one sub-bank that are longer
+than the request buffer can reorder leave the other sub-bank idle, and a request
+to the line one slot ahead waits a slot (see Slots and same-set hazards).
 
 The throughput goal is at least 970 lines per 1,000 cycles with read hits spread
 over all banks. The 3% we give away covers the cycles in which a bank's out path
@@ -52,8 +82,8 @@ Units
    * - top
      - ``u_ingress``
      - ``slc_ingress``
-     - north input registers, 12-entry request buffer, bank hash, per-bank
-       dispatch and command credits, request credit return
+     - north input registers, 12-entry request buffer with a head per bank,
+       bank hash, per-bank dispatch and command credits, request credit return
    * - top
      - ``u_egress``
      - ``slc_egress``
@@ -259,9 +289,10 @@ Cycle 0 is the cycle in which the request is at the north pins.
      - north pins
      - ``mesh_rsp_valid`` high
 
-The slot phase of a sub-bank runs freely from reset. When cycle 3 falls on the
-second cycle of a slot, the tag read waits one cycle and every later step moves
-by one, so a lone hit answers in cycle 11 or 12 depending on its arrival phase.
+The slot phase of a sub-bank runs freely from reset, and the second sub-bank of
+a bank runs a cycle behind the first. When cycle 3 falls on the second cycle of
+a slot, the tag read waits one cycle and every later step moves by one, so a
+lone hit answers in cycle 11 or 12 depending on its arrival phase.
 An earlier budget counted 11 cycles and one spare stage, because it left out
 this wait. With the wait, the worst case is exactly the limit of 12, so no stage
 may be added anywhere on this path, and a stage that must be added has to
@@ -364,6 +395,10 @@ Credits and buffers
    * - bank command queue
      - 4 commands
      - the top's command credit count per bank, reset to 4
+   * - sub-bank out queue
+     - 3 responses
+     - none needed, a sub-bank issues a request only into room that it
+       reserves
    * - bank out skid buffer (top)
      - 2 transfers per bank
      - registered ``out_ready``, so each bank can send every cycle
@@ -375,11 +410,40 @@ Credits and buffers
      - none needed, bounded by the 32 miss registers
 
 The request buffer alone is 12 x (96 + 512 + 64) = 8,064 flops. A request leaves
-it when it is loaded into a dispatch register. Dispatch takes the oldest request
-for each bank, so one full bank does not stop requests to the others. With 12
-credits the mesh can keep sending one request per cycle as long as each credit
-comes back within 12 cycles of the request that spent it, of which the slice
-takes about 3. The throughput run is what confirms the depth.
+it when it is loaded into a dispatch register. Each bank has a head, the oldest
+request for the sub-bank that it did not send to last, or else its oldest
+request. Dispatch takes the oldest head of the banks that hold a credit, so one
+full bank does not stop requests to the others. With 12 credits the mesh can
+keep sending one request per cycle as long as each credit comes back within 12
+cycles of the request that spent it, of which the slice takes about 3. The
+throughput run is what confirms the depth.
+
+A command credit goes round in four cycles. A sub-bank takes a command in cycle
+0, the bank sends the credit pulse in cycle 1, and the request buffer uses the
+pulse in the cycle it arrives to pick the bank's next request. The pick,
+dispatch and bank edge registers bring that request to the bank in cycle 4, the
+first cycle of the sub-bank's next slot, so four credits carry one command per
+cycle. The credit can return this early because the command's slot in the queue
+is free from cycle 2.
+
+Two choices keep both sub-banks of a bank busy on four credits. The sub-banks
+run their slots a cycle apart, so they take commands and return credits in
+alternate cycles, and the heads alternate between the sub-banks, so the request
+picked with a sub-bank's credit is mostly one for that sub-bank and arrives in
+its slot. In the same phase the sub-banks would return two credits in one cycle,
+the bank's single credit pin would send the second a cycle later, and its
+command would miss the slot. Without the alternation a run of requests for one
+sub-bank fills the command queue while the other sub-bank waits. With the
+sub-banks in the same phase a bank reached 0.81 lines per cycle, and with
+requests sent in arrival order 0.74.
+
+A read hit reaches its sub-bank's out queue five cycles after its issue, so a
+sub-bank that issues in every slot has two responses on their way when it issues
+the next one. It issues only while its queue has room for all of them even if
+the bank stops taking responses, which takes three entries. An entry that leaves
+the queue in the issue cycle counts as free. Its grant comes from bank
+registers, so this does not lengthen the issue path. With two entries a sub-bank
+issued in two slots out of three.
 
 Errors
 ------
@@ -508,7 +572,9 @@ The first synthesis of the bank gave 22,359 flops (the estimate below is
 close), and the top's datapath and control about 23,600. With at most 1,000
 flops a chain and about 10% spare, that makes 25 chains a bank and 26 at the
 top, 126 chains and 252 scan pins, in place of the plan's 81. The chain check
-in CI holds every chain to the limit.
+in CI holds every chain to the limit. The three-entry out queues brought the
+bank to 24,930 flops, 998 in its longest chain, so a bank now has room for
+only 70 more flops within its 25 chains.
 
 .. list-table::
    :header-rows: 1
@@ -525,8 +591,8 @@ in CI holds every chain to the limit.
      - 4,608
    * - victim buffers, 2 x 4 x 563
      - 4,504
-   * - sub-bank out queues, 2 x 2 x 578
-     - 2,312
+   * - sub-bank out queues, 2 x 3 x 578
+     - 3,468
    * - read data registers, 2 x (2 x 288 + 512)
      - 2,176
    * - write data held for the data write, 2 x 576
@@ -535,7 +601,7 @@ in CI holds every chain to the limit.
        BIST (estimate)
      - about 2,000
    * - total
-     - about 20,700
+     - about 21,900
 
 At the top, the request buffer (12 x 651), the skid buffers (4 x 2 x 579), the
 dispatch registers (4 x 677), the row and egress registers and the register
