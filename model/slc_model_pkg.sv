@@ -23,6 +23,7 @@ package slc_model_pkg;
   localparam int ECC_SINGLE = 1;
   localparam int ECC_DOUBLE = 2;
   localparam int ECC_UNSURE = 3;
+  localparam int ECC_POISONED = 4;
 
   typedef struct {
     line_t line;
@@ -31,6 +32,7 @@ package slc_model_pkg;
     bit [15:0] id;
     bit [7:0] source;
     data_t expect_data;
+    bit data_known;
     bit [1:0] expect_hit;
     bit flags_known;
     bit expect_error;
@@ -62,9 +64,10 @@ package slc_model_pkg;
 
     longint unsigned random_state = 64'h9E37_79B9_7F4A_7C15;
 
-    // Stores
+    // Stores, and the lines that memory holds with poison
     data_t memory_store[line_t];
     data_t golden_store[line_t];
+    bit memory_poison[line_t];
 
     // Outstanding requests, by id, with the per-line order
     request_t outstanding[int];
@@ -81,9 +84,16 @@ package slc_model_pkg;
     bit line_written[line_t];
     bit line_dirty[line_t];
 
-    // ECC outcome per cached line
+    // ECC outcome per line, in the cache or in memory
     int ecc_state[line_t];
     data_t ecc_flip[line_t];
+
+    // Reads whose outcome the run judges itself: flags alone, or flags, data
+    // and hit, with the last answer of each such line
+    bit open_flags[line_t];
+    bit open_outcome[line_t];
+    bit [31:0] last_header[line_t];
+    data_t last_data[line_t];
 
     // Shadow monitor
     int shadow_stack[int];
@@ -233,17 +243,28 @@ package slc_model_pkg;
       return mask;
     endfunction
 
+    // A line that memory holds with poison comes back with it, as stored
+    function void from_memory(line_t line);
+      golden_store[line] = memory_line(line);
+      ecc_state.delete(line);
+      ecc_flip.delete(line);
+      if (memory_poison.exists(line)) begin
+        ecc_state[line] = ECC_POISONED;
+        ecc_flip[line] = '0;
+      end
+    endfunction
+
     // Clears of the cache: core reset and BIST
     // Dirty lines are lost, so the golden store falls back to memory.
     function void clear_cache();
       golden_store.delete();
+      ecc_state.delete();
+      ecc_flip.delete();
       foreach (memory_store[line])
-        golden_store[line] = memory_store[line];
+        from_memory(line);
       line_touched.delete();
       set_population.delete();
       line_dirty.delete();
-      ecc_state.delete();
-      ecc_flip.delete();
     endfunction
 
     function void drop_outstanding();
@@ -345,6 +366,7 @@ package slc_model_pkg;
       request.source = source;
       request.sent_cycle = cycle;
       request.flags_known = 1;
+      request.data_known = 1;
       request.expect_error = 0;
       request.expect_corrected = 0;
       request.expect_data = '0;
@@ -386,18 +408,26 @@ package slc_model_pkg;
             ecc_flip[line] = ecc_flip[line] & ~byte_mask(enables);
             if (&enables[7:0])
               ecc_state[line] = ECC_UNSURE;
-          end else
+          end else if (state == ECC_POISONED)
+            ecc_flip[line] = ecc_flip[line] & ~byte_mask(enables);
+          else
             ecc_state[line] = ECC_UNSURE;
         end
       end else begin
         request.expect_data = golden_line(line);
         if (state == ECC_SINGLE)
           request.expect_corrected = 1;
-        else if (state == ECC_DOUBLE) begin
+        else if (state == ECC_DOUBLE || state == ECC_POISONED) begin
           request.expect_error = 1;
           request.expect_data = request.expect_data ^ ecc_flip[line];
         end else if (state == ECC_UNSURE)
           request.flags_known = 0;
+        if (open_flags.exists(line) || open_outcome.exists(line))
+          request.flags_known = 0;
+        if (open_outcome.exists(line)) begin
+          request.data_known = 0;
+          request.expect_hit = EXPECT_ANY;
+        end
       end
 
       if (shadow_tracking && is_sampled(line))
@@ -427,6 +457,10 @@ package slc_model_pkg;
       outstanding.delete(id);
       if (trace)
         $display("TRACE cycle %0d: response id %h line %h header %h", cycle, id, request.line, header);
+      if (open_flags.exists(request.line) || open_outcome.exists(request.line)) begin
+        last_header[request.line] = header;
+        last_data[request.line] = data;
+      end
       answered = line_answers.exists(request.line) ? line_answers[request.line] : 0;
       line_answers[request.line] = answered + 1;
       responses_checked++;
@@ -450,7 +484,7 @@ package slc_model_pkg;
           report_error($sformatf("id %h line %h: write acknowledgement carries non-zero data", id, request.line));
       end else begin
         read_responses++;
-        if (data != request.expect_data) begin
+        if (request.data_known && data != request.expect_data) begin
           for (int word = 0; word < 8; word++)
             if (data[64*word +: 64] != request.expect_data[64*word +: 64])
               report_error($sformatf("id %h line %h word %0d: read %h, expected %h", id, request.line, word,
@@ -472,10 +506,33 @@ package slc_model_pkg;
 
     // A double tag error loses the line and, with it, any written data
     function void plant_tag_double(line_t line);
-      golden_store[line] = memory_line(line);
+      from_memory(line);
       line_touched.delete(line);
-      ecc_state.delete(line);
-      ecc_flip.delete(line);
+      line_dirty.delete(line);
+    endfunction
+
+    // A line lost to a double tag error that its read has already fetched again
+    function void lost_and_fetched(line_t line);
+      from_memory(line);
+      line_dirty.delete(line);
+    endfunction
+
+    // A writeback leaves the slice. An uncorrectable word must carry poison,
+    // and only such a line may, which is known once no request of the line
+    // is in flight. The line then keeps its error in memory.
+    function void written_back(line_t line, bit poison);
+      int state;
+      state = ecc_state.exists(line) ? ecc_state[line] : ECC_CLEAN;
+      if (outstanding_on_line(line) == 0) begin
+        if (!poison && (state == ECC_DOUBLE || state == ECC_POISONED))
+          report_error($sformatf("writeback of line %h, which holds an uncorrectable word, without poison", line));
+        if (poison && (state == ECC_CLEAN || state == ECC_SINGLE))
+          report_error($sformatf("writeback of line %h with poison, but no word of it is uncorrectable", line));
+      end
+      if (poison && (state == ECC_DOUBLE || state == ECC_UNSURE))
+        ecc_state[line] = ECC_POISONED;
+      else if (!poison && state == ECC_SINGLE)
+        ecc_state[line] = ECC_UNSURE;
     endfunction
 
   endclass
@@ -617,6 +674,10 @@ package slc_model_pkg;
 
   function automatic void plant_tag_double(line_t line);
     model.plant_tag_double(line);
+  endfunction
+
+  function automatic void lost_and_fetched(line_t line);
+    model.lost_and_fetched(line);
   endfunction
 
 endpackage

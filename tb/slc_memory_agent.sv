@@ -17,7 +17,8 @@ module slc_memory_agent
   input  logic [511:0] mem_wb_data,
   output logic         mem_fill_valid,
   input  logic         mem_fill_ready,
-  output logic [511:0] mem_fill_data
+  output logic [511:0] mem_fill_data,
+  output logic         mem_fill_poison
 );
 
   typedef struct {
@@ -26,6 +27,7 @@ module slc_memory_agent
     int writebacks_before;
     bit ready;
     data_t data;
+    bit poison;
     longint due;
   } read_t;
 
@@ -88,6 +90,7 @@ module slc_memory_agent
     mem_wb_ready = 0;
     mem_fill_valid = 0;
     mem_fill_data = '0;
+    mem_fill_poison = 0;
     drop_queue();
   end
 
@@ -122,6 +125,7 @@ module slc_memory_agent
       writeback.expected = golden_line(line);
       if (outstanding_on_line(line) == 0)
         model.line_dirty.delete(line);
+      model.written_back(line, writeback.poison);
       waiting_data.push_back(writeback);
       writeback_log.push_back(writeback);
       writeback_commands++;
@@ -147,6 +151,7 @@ module slc_memory_agent
       entry.writebacks_before = writeback_commands;
       entry.ready = writeback_transfers == writeback_commands;
       entry.data = entry.ready ? memory_line(line) : '0;
+      entry.poison = entry.ready && model.memory_poison.exists(line);
       entry.due = cycle + random_range(latency_min, latency_max);
       reads.push_back(entry);
       if (int'(command[56:54]) == busiest_unit) begin
@@ -162,9 +167,10 @@ module slc_memory_agent
     end
   endfunction
 
-  // Writeback data goes to memory in command order. A read that was sent after
-  // a writeback of any line takes its data once all earlier writebacks have
-  // landed, so a read after a same-line writeback returns the written data.
+  // Writeback data goes to memory in command order, and the line keeps the
+  // poison of its last writeback. A read that was sent after a writeback of
+  // any line takes its data once all earlier writebacks have landed, so a read
+  // after a same-line writeback returns the written data.
   // Data may follow its command from the next cycle on. Data that comes
   // earlier is a fault; it is kept and paired in order so that the checks
   // after it still mean something.
@@ -191,11 +197,16 @@ module slc_memory_agent
           report_error($sformatf("writeback of line %h carries %h in word %0d, the line holds %h", writeback.line,
                                  data[64*word +: 64], word, writeback.expected[64*word +: 64]));
     model.memory_store[writeback.line] = data;
+    if (writeback.poison)
+      model.memory_poison[writeback.line] = 1;
+    else
+      model.memory_poison.delete(writeback.line);
     writeback_transfers++;
     foreach (reads[index])
       if (!reads[index].ready && reads[index].writebacks_before == writeback_transfers) begin
         reads[index].ready = 1;
         reads[index].data = memory_line(reads[index].line);
+        reads[index].poison = model.memory_poison.exists(reads[index].line);
       end
   endfunction
 
@@ -224,8 +235,10 @@ module slc_memory_agent
       mem_cmd_ready <= cmd_ready_now;
       mem_wb_ready <= wb_ready_now;
       mem_fill_valid <= fill_now;
-      if (fill_now)
+      if (fill_now) begin
         mem_fill_data <= reads[0].data;
+        mem_fill_poison <= reads[0].poison;
+      end
 
       // Outputs of this cycle, read a quarter period after the inputs change
       #(sample_delay);

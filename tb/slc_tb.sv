@@ -104,6 +104,7 @@ module slc_tb;
   wire mem_fill_valid;
   wire mem_fill_ready;
   wire [511:0] mem_fill_data;
+  wire mem_fill_poison;
 
   wire axi_awvalid;
   wire axi_awready;
@@ -153,6 +154,7 @@ module slc_tb;
     .mem_fill_valid(mem_fill_valid),
     .mem_fill_ready(mem_fill_ready),
     .mem_fill_data(mem_fill_data),
+    .mem_fill_poison(mem_fill_poison),
     .axi_awvalid(axi_awvalid),
     .axi_awready(axi_awready),
     .axi_awaddr(axi_awaddr),
@@ -204,7 +206,8 @@ module slc_tb;
     .mem_wb_data(mem_wb_data),
     .mem_fill_valid(mem_fill_valid),
     .mem_fill_ready(mem_fill_ready),
-    .mem_fill_data(mem_fill_data)
+    .mem_fill_data(mem_fill_data),
+    .mem_fill_poison(mem_fill_poison)
   );
 
   slc_axi_master u_axi (
@@ -1177,11 +1180,15 @@ module slc_tb;
                              uncorrected_high));
   endtask
 
-  // Arms an error and sends the request whose write plants it. The arm bits
-  // clear once the bank has them, two cycles after the register write.
-  task automatic plant(bit [5:0] arm, line_t line, bit write);
+  // The arm bits clear once the bank has them, two cycles after the write
+  task automatic arm_error(bit [5:0] arm);
     reg_write(ECC_INJECT, {26'd0, arm});
     reg_expect(ECC_INJECT, {26'd0, arm & 6'h3C}, "ECC_INJECT after arming");
+  endtask
+
+  // Arms an error and sends the request whose write plants it
+  task automatic plant(bit [5:0] arm, line_t line, bit write);
+    arm_error(arm);
     if (write)
       send_write(line, '1);
     else
@@ -1296,8 +1303,150 @@ module slc_tb;
                       $sformatf("lookup of a single tag error in bank %0d sub-bank %0d", unit / 2, unit % 2));
     end
 
+    // One arming against two writes in the same slot, then a poisoned line
+    // through memory and back
+    for (int kind = 0; kind < 3; kind++)
+      for (int gap = 1; gap <= 2; gap++)
+        for (int phase = 0; phase < 2; phase++)
+          one_word_per_arming(kind == 0 ? 6'h01 : kind == 1 ? 6'h02 : 6'h05, gap, phase);
+    poisoned_round_trip();
+
     if (stuck_tag_macro >= 0)
       stuck_tag_lookups();
+  endtask
+
+  // Full-line write hits to a clean line in each sub-bank of one bank, a
+  // given number of cycles apart at the pins and starting in a given cycle
+  // parity, so that in one of the parities both sub-banks write in the same
+  // slot. One arming corrupts exactly one tag word or one first data word,
+  // and the reads that follow show which.
+  task automatic one_word_per_arming(bit [5:0] kind, int gap, int phase);
+    line_t lines[2];
+    bit [31:0] corrected_before;
+    bit [31:0] uncorrected_before;
+    bit [31:0] header;
+    longint start;
+    int bank;
+    int flagged;
+    int lost;
+    string step;
+
+    bank = random_below(4);
+    for (int subbank = 0; subbank < 2; subbank++) begin
+      lines[subbank] = new_line(bank, subbank, fresh_set(bank, subbank));
+      send_read(lines[subbank]);
+    end
+    wait_quiet();
+    reg_read(ECC_CORRECTED, corrected_before);
+    reg_read(ECC_UNCORRECTED, uncorrected_before);
+
+    arm_error(kind | 6'(bank << 4));
+    start = cycle + 6;
+    if ((start & 1) != phase)
+      start++;
+    step = $sformatf("ECC_INJECT %h against write hits in cycles %0d and %0d", kind | 6'(bank << 4), start, start + gap);
+    send_write(lines[0], '1, -1, start);
+    send_write(lines[1], '1, -1, start + gap);
+    wait_idle();
+
+    // A data error leaves the flags to be judged here, a double tag error
+    // the data and hit as well
+    foreach (lines[index]) begin
+      if (kind[2])
+        model.open_outcome[lines[index]] = 1;
+      else if (kind[1])
+        model.open_flags[lines[index]] = 1;
+      send_read(lines[index]);
+    end
+    wait_idle();
+    model.open_outcome.delete();
+    model.open_flags.delete();
+
+    flagged = 0;
+    lost = 0;
+    foreach (lines[index]) begin
+      header = model.last_header.exists(lines[index]) ? model.last_header[lines[index]] : '0;
+      if (kind[1] && header[31]) begin
+        flagged++;
+        plant_data_error(lines[index], 0);
+      end
+      if (header[30] || (!kind[1] && header[31]))
+        report_error($sformatf("%s: read of line %h answered with error %0d corrected %0d", step, lines[index],
+                               header[30], header[31]));
+      if (kind[2]) begin
+        if (model.last_data[lines[index]] == memory_line(lines[index]) && !header[29]) begin
+          lost++;
+          lost_and_fetched(lines[index]);
+        end else if (model.last_data[lines[index]] != golden_line(lines[index]) || !header[29])
+          report_error($sformatf("%s: read of line %h answered hit %0d with neither the written line nor memory's",
+                                 step, lines[index], header[29]));
+      end
+    end
+
+    if (kind[1] && flagged != 1)
+      report_error($sformatf("%s: %0d of the two lines read back corrected, expected exactly one", step, flagged));
+    if (kind[2] && lost != 1)
+      report_error($sformatf("%s: %0d of the two lines lost, expected exactly one", step, lost));
+    expect_counters(corrected_before + (kind[2] ? 0 : 1), uncorrected_before + (kind[2] ? 1 : 0),
+                    uncorrected_before + (kind[2] ? 1 : 0), step);
+  endtask
+
+  // Eight more lines into a full set whose victim is way 0
+  task automatic push_out(line_t line, bit poison, string step);
+    int found;
+    u_memory.writeback_log.delete();
+    for (int index = 0; index < 8; index++) begin
+      send_read(new_line(bank_of(line), subbank_of(line), set_of(line)));
+      wait_idle();
+    end
+    wait_quiet();
+    found = 0;
+    foreach (u_memory.writeback_log[index])
+      if (u_memory.writeback_log[index].line == line) begin
+        found++;
+        if (u_memory.writeback_log[index].poison != poison)
+          report_error($sformatf("%s: line %h written back with poison %0d, expected %0d", step, line,
+                                 u_memory.writeback_log[index].poison, poison));
+      end
+    if (found != 1)
+      report_error($sformatf("%s: line %h written back %0d times after eight more lines in its set, expected once",
+                             step, line, found));
+  endtask
+
+  // A write miss installs a line dirty with its first word uncorrectable, and
+  // its eviction takes poison to memory. Memory returns the mark with the
+  // fill, so the read that fetches it back and every later read flag the
+  // error, a partial write keeps it, and a full-line write clears it. The
+  // next writeback leaves without poison and memory drops the mark.
+  task automatic poisoned_round_trip();
+    line_t line;
+    int bank;
+    int subbank;
+
+    bank = random_below(4);
+    subbank = random_below(2);
+    line = new_line(bank, subbank, fresh_set(bank, subbank));
+    arm_error(6'h06 | 6'(bank << 4));
+    send_write(line, 64'h0000_0000_0000_FF00);
+    wait_quiet();
+    plant_data_error(line, 1);
+    push_out(line, 1, "dirty line with a double error");
+
+    // Whether the read served by the poisoned fill counts in ECC_UNCORRECTED
+    // is not settled, so the counters are left out here.
+    send_read(line);
+    wait_idle();
+    send_read(line);
+    wait_idle();
+    send_write(line, 64'h0000_0000_00FF_000F);
+    send_read(line);
+    wait_idle();
+    send_write(line, '1);
+    send_read(line);
+    wait_idle();
+    push_out(line, 0, "poisoned line after a full-line write");
+    send_read(line);
+    wait_idle();
   endtask
 
   // A stuck bit in a tag array reaches bits that the injector never flips.
