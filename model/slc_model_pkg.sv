@@ -64,6 +64,9 @@ package slc_model_pkg;
 
     longint unsigned random_state = 64'h9E37_79B9_7F4A_7C15;
 
+    // Sub-banks in each bank of the slice under test
+    int sub_banks = 2;
+
     // Stores, and the lines that memory holds with poison
     data_t memory_store[line_t];
     data_t golden_store[line_t];
@@ -145,7 +148,14 @@ package slc_model_pkg;
     // Address mapping
     // u = line[45:6], set = u[8:3], fold = u[2:0]^u[5:3]^u[8:6]^u[11:9],
     // bank = fold[2:1], sub-bank = fold[0]
+    // The mesh hash takes line[5:0] ^ line[11:6] ^ line[17:12], or with
+    // high_hash line[5:0] ^ line[17:12] ^ line[23:18], which leaves u[5:0]
+    // out, so that two lines of one set and tag can differ in the fold alone.
+    bit high_hash = 0;
+
     function bit [5:0] low_bits(bit [39:0] upper);
+      if (high_hash)
+        return 6'(slice_select) ^ upper[11:6] ^ upper[17:12];
       return 6'(slice_select) ^ upper[5:0] ^ upper[11:6];
     endfunction
 
@@ -185,6 +195,16 @@ package slc_model_pkg;
     // One number for every set of the slice: bank, sub-bank, set
     function int set_key(line_t line);
       return bank_of(line) * 128 + subbank_of(line) * 64 + set_of(line);
+    endfunction
+
+    // The sub-bank that holds a line. With one sub-bank, a bank keeps both
+    // folds in the same sets.
+    function int holder_of(line_t line);
+      return sub_banks == 2 ? subbank_of(line) : 0;
+    endfunction
+
+    function int array_set(line_t line);
+      return bank_of(line) * 128 + holder_of(line) * 64 + set_of(line);
     endfunction
 
     function bit belongs_here(line_t line);
@@ -376,7 +396,7 @@ package slc_model_pkg;
 
       // Hit expectation: a line untouched since the last clear must miss, and a
       // line with no request in flight in a set of at most eight lines must hit.
-      key = set_key(line);
+      key = array_set(line);
       if (!line_touched.exists(line)) begin
         request.expect_hit = EXPECT_MISS;
         line_touched[line] = 1;
@@ -589,6 +609,14 @@ package slc_model_pkg;
 
   function automatic int set_key(line_t line);
     return model.set_key(line);
+  endfunction
+
+  function automatic int holder_of(line_t line);
+    return model.holder_of(line);
+  endfunction
+
+  function automatic int array_set(line_t line);
+    return model.array_set(line);
   endfunction
 
   function automatic bit belongs_here(line_t line);

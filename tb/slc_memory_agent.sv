@@ -136,9 +136,9 @@ module slc_memory_agent
         report_error($sformatf("read command for line %h with poison set", line));
       if (outstanding_on_line(line) <= 0)
         report_error($sformatf("read command for line %h, which has no request in flight", line));
-      if (int'(command[56:55]) != bank_of(line) || int'(command[54]) != subbank_of(line))
+      if (int'(command[56:55]) != bank_of(line) || int'(command[54]) != holder_of(line))
         report_error($sformatf("read command for line %h names bank %0d sub-bank %0d, the line maps to %0d %0d",
-                               line, command[56:55], command[54], bank_of(line), subbank_of(line)));
+                               line, command[56:55], command[54], bank_of(line), holder_of(line)));
       foreach (reads[index]) begin
         if (reads[index].line == line)
           report_error($sformatf("second read command for line %h while the first is outstanding", line));

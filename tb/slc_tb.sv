@@ -2,7 +2,15 @@
 
 // Self-checking testbench of the slice
 
-module slc_tb;
+// Sign-off simulates the design with its own sizes, so a size reaches it only
+// in a build that defines SLC_SUB_BANKS.
+module slc_tb #(
+`ifdef SLC_SUB_BANKS
+  parameter int SUB_BANKS = `SLC_SUB_BANKS
+`else
+  parameter int SUB_BANKS = 2
+`endif
+);
   import slc_model_pkg::*;
 
   // Registers
@@ -130,7 +138,11 @@ module slc_tb;
   string test_name = "random";
   int seed = 1;
 
+`ifdef SLC_SUB_BANKS
+  slc_slice #(.SUB_BANKS(SUB_BANKS)) dut (
+`else
   slc_slice dut (
+`endif
     .core_clk(core_clk),
     .axi_clk(axi_clk),
     .test_clk(test_clk),
@@ -435,7 +447,8 @@ module slc_tb;
     return line;
   endfunction
 
-  // A set of a sub-bank that no earlier step of the run has used
+  // A set of a sub-bank that no earlier step of the run has used. With one
+  // sub-bank both folds of a bank share its sets.
   function automatic int fresh_set(int bank, int subbank, bit sampled = 0);
     int set;
     int key;
@@ -445,7 +458,7 @@ module slc_tb;
         set = set & 6'h38;
       else if ((set & 7) == 0)
         continue;
-      key = bank * 128 + subbank * 64 + set;
+      key = bank * 128 + (SUB_BANKS == 2 ? subbank : 0) * 64 + set;
       if (!set_taken.exists(key)) begin
         set_taken[key] = 1;
         return set;
@@ -700,11 +713,14 @@ module slc_tb;
     void'($value$plusargs("seed=%d", seed));
     trace = $test$plusargs("trace");
     seed_random(seed);
+    model.sub_banks = SUB_BANKS;
+    model.high_hash = test_name == "pressure" || test_name == "rate";
     slice_select = random_below(64);
     reset_register_model();
     shadow_clear();
     u_memory.drop_queue();
-    $display("NOTE: test %s seed %0d slice %0d period %0.4f ns", test_name, seed, slice_select, period_ns);
+    $display("NOTE: test %s seed %0d slice %0d period %0.4f ns SUB_BANKS %0d", test_name, seed, slice_select, period_ns,
+             SUB_BANKS);
     find_planted_faults();
 
     reset_both();
@@ -712,8 +728,12 @@ module slc_tb;
     case (test_name)
       "workload": run_workload();
       "latency": run_latency();
+      "rate": run_rate();
       "collide": run_collide();
-      "pressure": run_pressure();
+      "pressure": begin
+        run_pressure();
+        run_rate();
+      end
       "ecc": run_ecc();
       "policy": run_policy();
       "shadow": run_shadow();
@@ -864,6 +884,73 @@ module slc_tb;
     foreach (seen[cycles])
       note($sformatf("%0d lone read hits answered after %0d cycles", seen[cycles], cycles));
     $display("FIGURE hit_latency_cycles %0d", worst);
+  endtask
+
+  //--------------------------------------------------------------------------
+  // Read hits into one sub-bank and into one bank (rate, also in pressure)
+  //--------------------------------------------------------------------------
+
+  // Reads of the lines in random order, one in every cycle that holds a
+  // request credit, with every response credit returned in the next cycle.
+  // The window opens once the first 64 answers are in.
+  task automatic hit_rate(line_t lines[$], int requests, string figure, int floor);
+    longint window_start;
+    longint reads_start;
+    longint start_answers;
+    int rate;
+
+    u_mesh.send_percent = 100;
+    u_mesh.drain_percent = 100;
+    start_answers = model.read_responses;
+    for (int index = 0; index < requests; index++)
+      send_read(lines[random_below(lines.size())]);
+    while (model.read_responses < start_answers + 64)
+      @(posedge core_clk);
+    window_start = cycle;
+    reads_start = model.read_responses;
+    wait_cycles(2000);
+    rate = int'((model.read_responses - reads_start) * 1000 / (cycle - window_start));
+    if (u_mesh.send_queue.size() == 0)
+      report_error($sformatf("%s: the requests ran out inside the measuring window", figure));
+    $display("FIGURE %s %0d", figure, rate);
+    if (rate < floor)
+      report_error($sformatf("%s: %0d lines per 1000 cycles of read hits, expected at least %0d", figure, rate, floor));
+    wait_idle(40000);
+  endtask
+
+  // A sub-bank delivers at most one line per two-cycle slot, and a bank whose
+  // sub-banks both have work about one line per cycle. The lines of sub-bank 1
+  // take the sets and tags of those of sub-bank 0, so with one sub-bank a bank
+  // every set holds four pairs of lines that differ only in fold bit 0 (under
+  // the high hash, whose line[5:0] does not follow it).
+  task automatic run_rate();
+    line_t lines[$];
+    line_t line;
+    int bank;
+    int set;
+    int count;
+
+    bank = random_below(4);
+    for (int index = 0; index < 8; index++) begin
+      set = fresh_set(bank, 0);
+      set_taken[bank * 128 + 64 + set] = 1;
+      for (int way = 0; way < 4; way++) begin
+        line = new_line(bank, 0, set);
+        lines.push_back(line);
+        send_read(line);
+      end
+    end
+    wait_quiet();
+    hit_rate(lines, 1400, "subbank_lines_per_kcycle", 490);
+
+    count = lines.size();
+    for (int index = 0; index < count; index++) begin
+      line = make_line(bank, 1, set_of(lines[index]), longint'(lines[index][45:15]));
+      lines.push_back(line);
+      send_read(line);
+    end
+    wait_quiet();
+    hit_rate(lines, 2600, "bank_lines_per_kcycle", SUB_BANKS == 2 ? 950 : 490);
   endtask
 
   //--------------------------------------------------------------------------
