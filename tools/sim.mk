@@ -1,4 +1,5 @@
-# Netlist simulations in Poppy, included by the Makefile
+# Netlist simulations and the RTL bench with one sub-bank a bank, in Poppy,
+# included by the Makefile
 
 BUILD ?= build
 NETLIST_SIM_DIR ?= $(BUILD)/netlist
@@ -118,3 +119,23 @@ xcheck-fails:
 	grep -q 'mem_fill_ready = [01][01]x' $(NETLIST_SIM_DIR)/xcheck_broken.log \
 	    || { echo "X check failed for another reason"; exit 1; }
 	@echo "X check failed on the missing reset, as it must"
+
+# The RTL bench on a build with SUB_BANKS at 1, outside sign-off, which
+# simulates the design with its own sizes. The define makes the bench pass its
+# size to the slice.
+BENCH_SIM_DIR ?= $(BUILD)/bench
+ONE_SUB_BANK_RUNS ?= rate collide
+bench_sources = $(shell python3 -c 'import json; d = json.load(open("designs/slc_slice.json")); \
+    print(" ".join(d["files"] + d["bench"]["files"]))')
+
+.PHONY: bench-one-sub-bank
+
+bench-one-sub-bank:
+	@mkdir -p $(BENCH_SIM_DIR)
+	@status=0; for run in $(ONE_SUB_BANK_RUNS); do \
+	    log=$(BENCH_SIM_DIR)/one_sub_bank_$$run.log; \
+	    $(RUN_SIM) --threads 1 -DSLC_SUB_BANKS=1 -f tb/netlist/kit_cells.f $(MACRO_MODELS) $(bench_sources) \
+	        --top slc_tb +test=$$run +seed=$(SIM_SEED) > $$log 2>&1 || status=1; \
+	    grep -E '^(FIGURE|BENCH|ERROR)|: error: ' $$log | head -12 | sed "s/^/$$run: /"; \
+	    grep -q '^BENCH PASS' $$log || status=1; \
+	done; exit $$status
