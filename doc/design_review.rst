@@ -124,7 +124,8 @@ routing needs a routed layout.
        bit share bank, set and tag, and each hits on the other's data.
      - serious
      - That fold bit is stored and compared with the tag.
-     - collide with ``SUB_BANKS`` at 1, outside sign-off (planned)
+     - rate and collide with ``SUB_BANKS`` at 1, outside sign-off
+       (``make bench-one-sub-bank``)
    * - R14
      - BIST could start with traffic in flight, so a fill during the march fails
        a good macro and dirty lines are lost.

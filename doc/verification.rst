@@ -20,15 +20,22 @@ three agents:
 - a memory agent with random back-pressure on ``mem_cmd_ready`` and
   ``mem_wb_ready``, fills in command order after a latency of a few tens of
   cycles, and same-line order kept even for writeback data still waiting on
-  ``mem_wb``,
+  ``mem_wb``. It keeps the poison of each line's last writeback with its data
+  and returns it on ``mem_fill_poison``,
 - an AXI4-Lite master on ``axi_clk``.
 
 The reference model tracks memory and the cache line by line and predicts what
 every read returns, given that requests to one line are answered in arrival
 order and that responses are matched by ``id``. It also models the registers,
-the policy formula and the outcome of every injected error. All addresses belong
-to one slice, built so that ``line[5:0] = S ^ line[11:6] ^ line[17:12]`` for a
-fixed ``S``, which exercises the interleaving rule.
+the policy formula and the outcome of every injected error. A line that memory
+holds with poison reads with ``error`` set, whether the read is answered from
+the fill or from the array, until a full-line write replaces it. All addresses
+belong to one slice, built so that ``line[5:0] = S ^ line[11:6] ^ line[17:12]``
+for a fixed ``S``, which exercises the interleaving rule. The pressure and rate
+runs use ``S ^ line[17:12] ^ line[23:18]`` instead. There ``line[5:0]`` does not
+follow ``u[5:0]``, so two lines of one set and tag can differ in fold bit 0
+alone, which only that bit of the stored tag tells apart when ``SUB_BANKS`` is
+1.
 
 Assertions run in every run: credits are never exceeded, a valid payload stays
 stable until it is taken, and no ``mem_`` valid and no credit pulse appear
@@ -61,14 +68,28 @@ together must finish within 40 seconds.
      - R1, R5, S1
    * - pressure
      - all miss registers of a sub-bank busy, a hot line with many waiters, and
-       memory back-pressure, with no deadlock and all data right
+       memory back-pressure, with no deadlock and all data right, then the
+       rate run's steps
      - R2
+   * - rate
+     - read hits at the full request rate in random order, each response credit
+       back in the next cycle, over 32 lines of one sub-bank
+       (``subbank_lines_per_kcycle``, at least 490) and then 64 lines of both
+       sub-banks of that bank (``bank_lines_per_kcycle``, at least 950, or 490
+       with ``SUB_BANKS`` at 1), each over 2,000 cycles. Sign-off runs it at
+       the end of the pressure run, because a sign-off bench has at most twelve
+       runs, and pressure reports no goal figure that a failure would lose.
+     -
    * - ecc
      - single and double errors planted in tags and data, a partial write into
        a double error, a poisoned eviction seen on ``mem_cmd``, and the error
-       counters; then a dirty line over a stuck tag bit in bank 3, a bit
-       that the injector never flips, and a BIST that must name the stuck
-       data bit planted in bank 1 (macro 36)
+       counters. One arming against full-line write hits to both sub-banks of a
+       bank, one or two cycles apart in both cycle parities, must corrupt
+       exactly one tag word or first data word. A poisoned writeback read back
+       from memory must flag ``error`` on every read until a full-line write,
+       and its next writeback carries no poison. Then a dirty line over a stuck
+       tag bit in bank 3, a bit that the injector never flips, and a BIST that
+       must name the stuck data bit planted in bank 1 (macro 36)
      - R7, R8
    * - policy
      - class targets and one or two epoch updates, with ``HELD`` and ``PROB``
@@ -212,9 +233,11 @@ registers, so flat timing and skew across the hierarchy are ours to check.
    * - equivalence of each level's final netlist with the RTL, scan held off
      - proved
      - written (``make equivalence``)
-   * - collide run on a build with ``SUB_BANKS`` at 1
-     - no aliasing between lines that differ only in the sub-bank bit
-     - planned
+   * - rate and collide runs on a build with ``SUB_BANKS`` at 1
+     - no aliasing between lines that differ only in fold bit 0, and 490 lines
+       per 1,000 cycles from the one sub-bank of a bank
+     - written (``make bench-one-sub-bank``), builds once the slice takes
+       ``SUB_BANKS``
 
 Written means that the script exists, and its figures are kept with the runs.
 A check that is planned has not been written or run, and its target counts as

@@ -106,6 +106,7 @@ is read from `$FLOW_HOME/platforms/asap7`; no kit file is copied.
 | `make timing-modes` | setup and hold of each placed level in every mode |
 | `make check-floorplan` | the placed levels against the floorplan and scan targets |
 | `make netlist-sims` | staggered shift through every chain, BIST and the reset check on the netlists |
+| `make bench-one-sub-bank` | the bench's rate and collide runs on a build with one sub-bank a bank (outside sign-off) |
 | `make model` | the Murphi models (outside CI) |
 | `make docs` | every document renders without a warning |
 
