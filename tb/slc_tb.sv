@@ -2,7 +2,15 @@
 
 // Self-checking testbench of the slice
 
-module slc_tb;
+// Sign-off simulates the design with its own sizes, so a size reaches it only
+// in a build that defines SLC_SUB_BANKS.
+module slc_tb #(
+`ifdef SLC_SUB_BANKS
+  parameter int SUB_BANKS = `SLC_SUB_BANKS
+`else
+  parameter int SUB_BANKS = 2
+`endif
+);
   import slc_model_pkg::*;
 
   // Registers
@@ -104,6 +112,7 @@ module slc_tb;
   wire mem_fill_valid;
   wire mem_fill_ready;
   wire [511:0] mem_fill_data;
+  wire mem_fill_poison;
 
   wire axi_awvalid;
   wire axi_awready;
@@ -129,7 +138,11 @@ module slc_tb;
   string test_name = "random";
   int seed = 1;
 
+`ifdef SLC_SUB_BANKS
+  slc_slice #(.SUB_BANKS(SUB_BANKS)) dut (
+`else
   slc_slice dut (
+`endif
     .core_clk(core_clk),
     .axi_clk(axi_clk),
     .test_clk(test_clk),
@@ -153,6 +166,7 @@ module slc_tb;
     .mem_fill_valid(mem_fill_valid),
     .mem_fill_ready(mem_fill_ready),
     .mem_fill_data(mem_fill_data),
+    .mem_fill_poison(mem_fill_poison),
     .axi_awvalid(axi_awvalid),
     .axi_awready(axi_awready),
     .axi_awaddr(axi_awaddr),
@@ -204,7 +218,8 @@ module slc_tb;
     .mem_wb_data(mem_wb_data),
     .mem_fill_valid(mem_fill_valid),
     .mem_fill_ready(mem_fill_ready),
-    .mem_fill_data(mem_fill_data)
+    .mem_fill_data(mem_fill_data),
+    .mem_fill_poison(mem_fill_poison)
   );
 
   slc_axi_master u_axi (
@@ -432,7 +447,8 @@ module slc_tb;
     return line;
   endfunction
 
-  // A set of a sub-bank that no earlier step of the run has used
+  // A set of a sub-bank that no earlier step of the run has used. With one
+  // sub-bank both folds of a bank share its sets.
   function automatic int fresh_set(int bank, int subbank, bit sampled = 0);
     int set;
     int key;
@@ -442,7 +458,7 @@ module slc_tb;
         set = set & 6'h38;
       else if ((set & 7) == 0)
         continue;
-      key = bank * 128 + subbank * 64 + set;
+      key = bank * 128 + (SUB_BANKS == 2 ? subbank : 0) * 64 + set;
       if (!set_taken.exists(key)) begin
         set_taken[key] = 1;
         return set;
@@ -697,11 +713,14 @@ module slc_tb;
     void'($value$plusargs("seed=%d", seed));
     trace = $test$plusargs("trace");
     seed_random(seed);
+    model.sub_banks = SUB_BANKS;
+    model.high_hash = test_name == "pressure" || test_name == "rate";
     slice_select = random_below(64);
     reset_register_model();
     shadow_clear();
     u_memory.drop_queue();
-    $display("NOTE: test %s seed %0d slice %0d period %0.4f ns", test_name, seed, slice_select, period_ns);
+    $display("NOTE: test %s seed %0d slice %0d period %0.4f ns SUB_BANKS %0d", test_name, seed, slice_select, period_ns,
+             SUB_BANKS);
     find_planted_faults();
 
     reset_both();
@@ -709,8 +728,12 @@ module slc_tb;
     case (test_name)
       "workload": run_workload();
       "latency": run_latency();
+      "rate": run_rate();
       "collide": run_collide();
-      "pressure": run_pressure();
+      "pressure": begin
+        run_pressure();
+        run_rate();
+      end
       "ecc": run_ecc();
       "policy": run_policy();
       "shadow": run_shadow();
@@ -861,6 +884,73 @@ module slc_tb;
     foreach (seen[cycles])
       note($sformatf("%0d lone read hits answered after %0d cycles", seen[cycles], cycles));
     $display("FIGURE hit_latency_cycles %0d", worst);
+  endtask
+
+  //--------------------------------------------------------------------------
+  // Read hits into one sub-bank and into one bank (rate, also in pressure)
+  //--------------------------------------------------------------------------
+
+  // Reads of the lines in random order, one in every cycle that holds a
+  // request credit, with every response credit returned in the next cycle.
+  // The window opens once the first 64 answers are in.
+  task automatic hit_rate(line_t lines[$], int requests, string figure, int floor);
+    longint window_start;
+    longint reads_start;
+    longint start_answers;
+    int rate;
+
+    u_mesh.send_percent = 100;
+    u_mesh.drain_percent = 100;
+    start_answers = model.read_responses;
+    for (int index = 0; index < requests; index++)
+      send_read(lines[random_below(lines.size())]);
+    while (model.read_responses < start_answers + 64)
+      @(posedge core_clk);
+    window_start = cycle;
+    reads_start = model.read_responses;
+    wait_cycles(2000);
+    rate = int'((model.read_responses - reads_start) * 1000 / (cycle - window_start));
+    if (u_mesh.send_queue.size() == 0)
+      report_error($sformatf("%s: the requests ran out inside the measuring window", figure));
+    $display("FIGURE %s %0d", figure, rate);
+    if (rate < floor)
+      report_error($sformatf("%s: %0d lines per 1000 cycles of read hits, expected at least %0d", figure, rate, floor));
+    wait_idle(40000);
+  endtask
+
+  // A sub-bank delivers at most one line per two-cycle slot, and a bank whose
+  // sub-banks both have work about one line per cycle. The lines of sub-bank 1
+  // take the sets and tags of those of sub-bank 0, so with one sub-bank a bank
+  // every set holds four pairs of lines that differ only in fold bit 0 (under
+  // the high hash, whose line[5:0] does not follow it).
+  task automatic run_rate();
+    line_t lines[$];
+    line_t line;
+    int bank;
+    int set;
+    int count;
+
+    bank = random_below(4);
+    for (int index = 0; index < 8; index++) begin
+      set = fresh_set(bank, 0);
+      set_taken[bank * 128 + 64 + set] = 1;
+      for (int way = 0; way < 4; way++) begin
+        line = new_line(bank, 0, set);
+        lines.push_back(line);
+        send_read(line);
+      end
+    end
+    wait_quiet();
+    hit_rate(lines, 1400, "subbank_lines_per_kcycle", 490);
+
+    count = lines.size();
+    for (int index = 0; index < count; index++) begin
+      line = make_line(bank, 1, set_of(lines[index]), longint'(lines[index][45:15]));
+      lines.push_back(line);
+      send_read(line);
+    end
+    wait_quiet();
+    hit_rate(lines, 2600, "bank_lines_per_kcycle", SUB_BANKS == 2 ? 950 : 490);
   endtask
 
   //--------------------------------------------------------------------------
@@ -1177,11 +1267,15 @@ module slc_tb;
                              uncorrected_high));
   endtask
 
-  // Arms an error and sends the request whose write plants it. The arm bits
-  // clear once the bank has them, two cycles after the register write.
-  task automatic plant(bit [5:0] arm, line_t line, bit write);
+  // The arm bits clear once the bank has them, two cycles after the write
+  task automatic arm_error(bit [5:0] arm);
     reg_write(ECC_INJECT, {26'd0, arm});
     reg_expect(ECC_INJECT, {26'd0, arm & 6'h3C}, "ECC_INJECT after arming");
+  endtask
+
+  // Arms an error and sends the request whose write plants it
+  task automatic plant(bit [5:0] arm, line_t line, bit write);
+    arm_error(arm);
     if (write)
       send_write(line, '1);
     else
@@ -1296,8 +1390,150 @@ module slc_tb;
                       $sformatf("lookup of a single tag error in bank %0d sub-bank %0d", unit / 2, unit % 2));
     end
 
+    // One arming against two writes in the same slot, then a poisoned line
+    // through memory and back
+    for (int kind = 0; kind < 3; kind++)
+      for (int gap = 1; gap <= 2; gap++)
+        for (int phase = 0; phase < 2; phase++)
+          one_word_per_arming(kind == 0 ? 6'h01 : kind == 1 ? 6'h02 : 6'h05, gap, phase);
+    poisoned_round_trip();
+
     if (stuck_tag_macro >= 0)
       stuck_tag_lookups();
+  endtask
+
+  // Full-line write hits to a clean line in each sub-bank of one bank, a
+  // given number of cycles apart at the pins and starting in a given cycle
+  // parity, so that in one of the parities both sub-banks write in the same
+  // slot. One arming corrupts exactly one tag word or one first data word,
+  // and the reads that follow show which.
+  task automatic one_word_per_arming(bit [5:0] kind, int gap, int phase);
+    line_t lines[2];
+    bit [31:0] corrected_before;
+    bit [31:0] uncorrected_before;
+    bit [31:0] header;
+    longint start;
+    int bank;
+    int flagged;
+    int lost;
+    string step;
+
+    bank = random_below(4);
+    for (int subbank = 0; subbank < 2; subbank++) begin
+      lines[subbank] = new_line(bank, subbank, fresh_set(bank, subbank));
+      send_read(lines[subbank]);
+    end
+    wait_quiet();
+    reg_read(ECC_CORRECTED, corrected_before);
+    reg_read(ECC_UNCORRECTED, uncorrected_before);
+
+    arm_error(kind | 6'(bank << 4));
+    start = cycle + 6;
+    if ((start & 1) != phase)
+      start++;
+    step = $sformatf("ECC_INJECT %h against write hits in cycles %0d and %0d", kind | 6'(bank << 4), start, start + gap);
+    send_write(lines[0], '1, -1, start);
+    send_write(lines[1], '1, -1, start + gap);
+    wait_idle();
+
+    // A data error leaves the flags to be judged here, a double tag error
+    // the data and hit as well
+    foreach (lines[index]) begin
+      if (kind[2])
+        model.open_outcome[lines[index]] = 1;
+      else if (kind[1])
+        model.open_flags[lines[index]] = 1;
+      send_read(lines[index]);
+    end
+    wait_idle();
+    model.open_outcome.delete();
+    model.open_flags.delete();
+
+    flagged = 0;
+    lost = 0;
+    foreach (lines[index]) begin
+      header = model.last_header.exists(lines[index]) ? model.last_header[lines[index]] : '0;
+      if (kind[1] && header[31]) begin
+        flagged++;
+        plant_data_error(lines[index], 0);
+      end
+      if (header[30] || (!kind[1] && header[31]))
+        report_error($sformatf("%s: read of line %h answered with error %0d corrected %0d", step, lines[index],
+                               header[30], header[31]));
+      if (kind[2]) begin
+        if (model.last_data[lines[index]] == memory_line(lines[index]) && !header[29]) begin
+          lost++;
+          lost_and_fetched(lines[index]);
+        end else if (model.last_data[lines[index]] != golden_line(lines[index]) || !header[29])
+          report_error($sformatf("%s: read of line %h answered hit %0d with neither the written line nor memory's",
+                                 step, lines[index], header[29]));
+      end
+    end
+
+    if (kind[1] && flagged != 1)
+      report_error($sformatf("%s: %0d of the two lines read back corrected, expected exactly one", step, flagged));
+    if (kind[2] && lost != 1)
+      report_error($sformatf("%s: %0d of the two lines lost, expected exactly one", step, lost));
+    expect_counters(corrected_before + (kind[2] ? 0 : 1), uncorrected_before + (kind[2] ? 1 : 0),
+                    uncorrected_before + (kind[2] ? 1 : 0), step);
+  endtask
+
+  // Eight more lines into a full set whose victim is way 0
+  task automatic push_out(line_t line, bit poison, string step);
+    int found;
+    u_memory.writeback_log.delete();
+    for (int index = 0; index < 8; index++) begin
+      send_read(new_line(bank_of(line), subbank_of(line), set_of(line)));
+      wait_idle();
+    end
+    wait_quiet();
+    found = 0;
+    foreach (u_memory.writeback_log[index])
+      if (u_memory.writeback_log[index].line == line) begin
+        found++;
+        if (u_memory.writeback_log[index].poison != poison)
+          report_error($sformatf("%s: line %h written back with poison %0d, expected %0d", step, line,
+                                 u_memory.writeback_log[index].poison, poison));
+      end
+    if (found != 1)
+      report_error($sformatf("%s: line %h written back %0d times after eight more lines in its set, expected once",
+                             step, line, found));
+  endtask
+
+  // A write miss installs a line dirty with its first word uncorrectable, and
+  // its eviction takes poison to memory. Memory returns the mark with the
+  // fill, so the read that fetches it back and every later read flag the
+  // error, a partial write keeps it, and a full-line write clears it. The
+  // next writeback leaves without poison and memory drops the mark.
+  task automatic poisoned_round_trip();
+    line_t line;
+    int bank;
+    int subbank;
+
+    bank = random_below(4);
+    subbank = random_below(2);
+    line = new_line(bank, subbank, fresh_set(bank, subbank));
+    arm_error(6'h06 | 6'(bank << 4));
+    send_write(line, 64'h0000_0000_0000_FF00);
+    wait_quiet();
+    plant_data_error(line, 1);
+    push_out(line, 1, "dirty line with a double error");
+
+    // Whether the read served by the poisoned fill counts in ECC_UNCORRECTED
+    // is not settled, so the counters are left out here.
+    send_read(line);
+    wait_idle();
+    send_read(line);
+    wait_idle();
+    send_write(line, 64'h0000_0000_00FF_000F);
+    send_read(line);
+    wait_idle();
+    send_write(line, '1);
+    send_read(line);
+    wait_idle();
+    push_out(line, 0, "poisoned line after a full-line write");
+    send_read(line);
+    wait_idle();
   endtask
 
   // A stuck bit in a tag array reaches bits that the injector never flips.
