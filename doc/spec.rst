@@ -24,8 +24,8 @@ Sizes and rates
 
 256 KB in 64-byte lines is 4,096 lines, and at 8 ways that is 512 sets. Four
 banks of two sub-banks give eight sub-banks of 64 sets each. The sizing
-parameter ``SUB_BANKS`` of ``slc_slice``, which passes it to the banks, may also
-be 1, which leaves one sub-bank per bank, 256 sets and 128 KB.
+parameter ``SUB_BANKS`` may also be 1 (set for the whole design by the macro
+``SLC_SUB_BANKS``), which leaves one sub-bank per bank, 256 sets and 128 KB.
 
 The ports carry one 64-byte line per core cycle in each direction, which is
 71 GB/s at 1.11 GHz. A sub-bank works in fixed two-cycle slots and delivers at
@@ -57,7 +57,7 @@ credit and each response credit returned in the cycle after its response.
        round of 64 requests, in random order
      - at least 0.95
    * - to the same 64 lines, each request to a line drawn at random
-     - about 0.92, and at least 0.85 over 1,000 responses
+     - at least 0.85 (about 0.9)
    * - to the lines of one bank with ``SUB_BANKS`` at 1
      - at least 0.49
 
@@ -434,17 +434,14 @@ picked with a sub-bank's credit is mostly one for that sub-bank and arrives in
 its slot. In the same phase the sub-banks would return two credits in one cycle,
 the bank's single credit pin would send the second a cycle later, and its
 command would miss the slot. Without the alternation a run of requests for one
-sub-bank fills the command queue while the other sub-bank waits. With the
-sub-banks in the same phase a bank reached 0.81 lines per cycle, and with
-requests sent in arrival order 0.74.
+sub-bank fills the command queue while the other sub-bank waits.
 
 A read hit reaches its sub-bank's out queue five cycles after its issue, so a
 sub-bank that issues in every slot has two responses on their way when it issues
 the next one. It issues only while its queue has room for all of them even if
 the bank stops taking responses, which takes three entries. An entry that leaves
 the queue in the issue cycle counts as free. Its grant comes from bank
-registers, so this does not lengthen the issue path. With two entries a sub-bank
-issued in two slots out of three.
+registers, so this does not lengthen the issue path.
 
 Errors
 ------

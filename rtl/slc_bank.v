@@ -9,7 +9,11 @@
 // fill goes to sub-bank 0, and the second sub-bank has its inputs tied off and
 // its outputs ignored.
 module slc_bank #(
+`ifdef SLC_SUB_BANKS
+    parameter SUB_BANKS = `SLC_SUB_BANKS
+`else
     parameter SUB_BANKS = 2
+`endif
 ) (
     input  wire         clk,
     input  wire         rst_n,

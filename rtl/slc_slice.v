@@ -2,8 +2,14 @@
 // the memory interface, the control block, the reset synchronizers and the test clock generator
 // with the group clock muxes. In test mode every bank and the top's own logic are clocked from
 // test_clk through their group gates instead of core_clk and axi_clk.
+// The banks take their size from the same macro, so that no instance of a
+// hardened partition overrides a parameter.
 module slc_slice #(
+`ifdef SLC_SUB_BANKS
+    parameter SUB_BANKS = `SLC_SUB_BANKS
+`else
     parameter SUB_BANKS = 2
+`endif
 ) (
     input  wire         core_clk,
     input  wire         axi_clk,
@@ -321,9 +327,7 @@ module slc_slice #(
     );
 
     // Banks
-    slc_bank #(
-        .SUB_BANKS (SUB_BANKS)
-    ) u_bank0 (
+    slc_bank u_bank0 (
         .clk             (bank_clk[0]),
         .rst_n           (bank_rst_n[0]),
         .test_mode       (test_mode),
@@ -363,9 +367,7 @@ module slc_slice #(
         .inject_double   (inject_double[0])
     );
 
-    slc_bank #(
-        .SUB_BANKS (SUB_BANKS)
-    ) u_bank1 (
+    slc_bank u_bank1 (
         .clk             (bank_clk[1]),
         .rst_n           (bank_rst_n[1]),
         .test_mode       (test_mode),
@@ -405,9 +407,7 @@ module slc_slice #(
         .inject_double   (inject_double[1])
     );
 
-    slc_bank #(
-        .SUB_BANKS (SUB_BANKS)
-    ) u_bank2 (
+    slc_bank u_bank2 (
         .clk             (bank_clk[2]),
         .rst_n           (bank_rst_n[2]),
         .test_mode       (test_mode),
@@ -447,9 +447,7 @@ module slc_slice #(
         .inject_double   (inject_double[2])
     );
 
-    slc_bank #(
-        .SUB_BANKS (SUB_BANKS)
-    ) u_bank3 (
+    slc_bank u_bank3 (
         .clk             (bank_clk[3]),
         .rst_n           (bank_rst_n[3]),
         .test_mode       (test_mode),
