@@ -72,11 +72,13 @@ together must finish within 40 seconds.
        rate run's steps
      - R2
    * - rate
-     - read hits at the full request rate in random order, each response credit
-       back in the next cycle, over 32 lines of one sub-bank
-       (``subbank_lines_per_kcycle``, at least 490) and then 64 lines of both
-       sub-banks of that bank (``bank_lines_per_kcycle``, at least 950, or 490
-       with ``SUB_BANKS`` at 1), each over 2,000 cycles. Sign-off runs it at
+     - read hits at the full request rate, each response credit back in the
+       next cycle, over 32 lines of one sub-bank in rounds of random order
+       (``subbank_lines_per_kcycle``, at least 490), then 64 lines of both
+       sub-banks of that bank in rounds of random order
+       (``bank_lines_per_kcycle``, at least 950) and with each line drawn at
+       random (``bank_random_lines_per_kcycle``, at least 850), each over
+       2,000 cycles; with ``SUB_BANKS`` at 1 every floor is 490. Sign-off runs it at
        the end of the pressure run, because a sign-off bench has at most twelve
        runs, and pressure reports no goal figure that a failure would lose.
      -

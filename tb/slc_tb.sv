@@ -2,8 +2,8 @@
 
 // Self-checking testbench of the slice
 
-// Sign-off simulates the design with its own sizes, so a size reaches it only
-// in a build that defines SLC_SUB_BANKS.
+// Sign-off simulates the design with its own sizes, so a size reaches the
+// design and the bench only in a build that defines SLC_SUB_BANKS.
 module slc_tb #(
 `ifdef SLC_SUB_BANKS
   parameter int SUB_BANKS = `SLC_SUB_BANKS
@@ -138,11 +138,7 @@ module slc_tb #(
   string test_name = "random";
   int seed = 1;
 
-`ifdef SLC_SUB_BANKS
-  slc_slice #(.SUB_BANKS(SUB_BANKS)) dut (
-`else
   slc_slice dut (
-`endif
     .core_clk(core_clk),
     .axi_clk(axi_clk),
     .test_clk(test_clk),
@@ -893,17 +889,36 @@ module slc_tb #(
   // Reads of the lines in random order, one in every cycle that holds a
   // request credit, with every response credit returned in the next cycle.
   // The window opens once the first 64 answers are in.
-  task automatic hit_rate(line_t lines[$], int requests, string figure, int floor);
+  // With rounds set, every line is read once in each round, in a new random
+  // order; otherwise each request draws its line at random.
+  task automatic hit_rate(line_t lines[$], int requests, bit rounds, string figure, int floor);
     longint window_start;
     longint reads_start;
     longint start_answers;
     int rate;
+    line_t order[$];
+    line_t swap;
+    int other;
 
     u_mesh.send_percent = 100;
     u_mesh.drain_percent = 100;
     start_answers = model.read_responses;
-    for (int index = 0; index < requests; index++)
-      send_read(lines[random_below(lines.size())]);
+    for (int index = 0; index < requests; index++) begin
+      if (!rounds) begin
+        send_read(lines[random_below(lines.size())]);
+        continue;
+      end
+      if (order.size() == 0) begin
+        order = lines;
+        for (int last = order.size() - 1; last > 0; last--) begin
+          other = random_below(last + 1);
+          swap = order[last];
+          order[last] = order[other];
+          order[other] = swap;
+        end
+      end
+      send_read(order.pop_front());
+    end
     while (model.read_responses < start_answers + 64)
       @(posedge core_clk);
     window_start = cycle;
@@ -941,7 +956,7 @@ module slc_tb #(
       end
     end
     wait_quiet();
-    hit_rate(lines, 1400, "subbank_lines_per_kcycle", 490);
+    hit_rate(lines, 1400, 1, "subbank_lines_per_kcycle", 490);
 
     count = lines.size();
     for (int index = 0; index < count; index++) begin
@@ -950,7 +965,8 @@ module slc_tb #(
       send_read(line);
     end
     wait_quiet();
-    hit_rate(lines, 2600, "bank_lines_per_kcycle", SUB_BANKS == 2 ? 950 : 490);
+    hit_rate(lines, 2600, 1, "bank_lines_per_kcycle", SUB_BANKS == 2 ? 950 : 490);
+    hit_rate(lines, 2600, 0, "bank_random_lines_per_kcycle", SUB_BANKS == 2 ? 850 : 490);
   endtask
 
   //--------------------------------------------------------------------------
@@ -1509,6 +1525,8 @@ module slc_tb #(
     line_t line;
     int bank;
     int subbank;
+    bit [31:0] uncorrected_before;
+    bit [31:0] corrected_before;
 
     bank = random_below(4);
     subbank = random_below(2);
@@ -1519,21 +1537,37 @@ module slc_tb #(
     plant_data_error(line, 1);
     push_out(line, 1, "dirty line with a double error");
 
-    // Whether the read served by the poisoned fill counts in ECC_UNCORRECTED
-    // is not settled, so the counters are left out here.
+    // The read served by the poisoned fill is not counted, each later read of
+    // the line counts once, and writes count nothing.
+    reg_read(ECC_UNCORRECTED, uncorrected_before);
+    reg_read(ECC_CORRECTED, corrected_before);
     send_read(line);
     wait_idle();
+    expect_round_trip_counts(uncorrected_before, corrected_before, "read served by the poisoned fill");
     send_read(line);
     wait_idle();
+    expect_round_trip_counts(uncorrected_before + 1, corrected_before, "read hit of the poisoned line");
     send_write(line, 64'h0000_0000_00FF_000F);
     send_read(line);
     wait_idle();
+    expect_round_trip_counts(uncorrected_before + 2, corrected_before, "partial write and read of the poisoned line");
     send_write(line, '1);
     send_read(line);
     wait_idle();
     push_out(line, 0, "poisoned line after a full-line write");
     send_read(line);
     wait_idle();
+    expect_round_trip_counts(uncorrected_before + 2, corrected_before, "full-line write, eviction and read");
+  endtask
+
+  task automatic expect_round_trip_counts(longint uncorrected, longint corrected, string step);
+    bit [31:0] value;
+    reg_read(ECC_UNCORRECTED, value);
+    if (value != uncorrected)
+      report_error($sformatf("%s: ECC_UNCORRECTED %0d, expected %0d", step, value, uncorrected));
+    reg_read(ECC_CORRECTED, value);
+    if (value != corrected)
+      report_error($sformatf("%s: ECC_CORRECTED %0d, expected %0d", step, value, corrected));
   endtask
 
   // A stuck bit in a tag array reaches bits that the injector never flips.
