@@ -121,8 +121,8 @@ xcheck-fails:
 	@echo "X check failed on the missing reset, as it must"
 
 # The RTL bench on a build with SUB_BANKS at 1, outside sign-off, which
-# simulates the design with its own sizes. The define makes the bench pass its
-# size to the slice.
+# simulates the design with its own sizes. The define sets the size of the
+# design and of the bench.
 BENCH_SIM_DIR ?= $(BUILD)/bench
 ONE_SUB_BANK_RUNS ?= rate collide
 bench_sources = $(shell python3 -c 'import json; d = json.load(open("designs/slc_slice.json")); \
