@@ -16,7 +16,6 @@ file mkdir $out
 # the router's count after its last iteration, and its reports after routing and after fill
 set route_log $build/11_detail_route.log
 set drc_reports [list $build/11_route_drc.rpt $build/12_route_drc.rpt]
-set pending_key flow_slack_$design
 
 foreach file [concat [list $checkpoint $pending_file $route_log] $drc_reports] {
     if {![file readable $file]} {
@@ -290,7 +289,9 @@ if {[llength $counts] == 0} {
 puts "FIGURE router_violations $largest"
 
 # Setup and hold of every mode at the slow and the fast corner, on extracted
-# wires. Negative slack passes only while signoff/pending lists the level's key.
+# wires. A negative worst slack passes only where signoff/pending lists that
+# scene and side (flow_slack_LEVEL_MODE_CORNER_SIDE) with a figure in ps at
+# the start of its reason, and only while the slack is no worse than that.
 extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 set scenes [lmap scene [get_scenes *] {get_name $scene}]
 foreach mode $::env(MODES) {
@@ -300,33 +301,36 @@ foreach mode $::env(MODES) {
             result 0 "slack $name" "no such scene among [join $scenes {, }]"
             continue
         }
-        set figures {}
-        set negative 0
-        set untimed 0
         foreach side {max min} label {setup hold} {
             set worst [worst_slack -$side -scene $name]
             set tns [total_negative_slack -$side -scene $name]
             # the timer gives a huge slack where no path is constrained
             if {$worst > 1e6} {
-                set untimed 1
-                lappend figures "$label no path"
+                result 0 "slack $name" "$label: no path is timed"
                 continue
             }
             puts [format "FIGURE slack_%s_%s_ps %.1f" $label $name $worst]
-            lappend figures [format "%s %.1f ps (tns %.1f ps)" $label $worst $tns]
-            if {$worst < 0} {
-                set negative 1
+            set detail [format "%s %.1f ps (tns %.1f ps)" $label $worst $tns]
+            set key flow_slack_${design}_${name}_$label
+            if {![dict exists $pending $key]} {
+                result [expr {$worst >= 0}] "slack $name" \
+                    [expr {$worst >= 0 ? $detail : "$detail, and $pending_file has no $key"}]
+                continue
             }
-        }
-        set detail [join $figures ", "]
-        if {$untimed} {
-            result 0 "slack $name" $detail
-        } elseif {!$negative} {
-            result 1 "slack $name" $detail
-        } elseif {[dict exists $pending $pending_key]} {
-            result 1 "slack $name" "$detail, pending as $pending_key ([dict get $pending $pending_key])"
-        } else {
-            result 0 "slack $name" "$detail, and $pending_file has no $pending_key"
+            set reason [dict get $pending $key]
+            if {![regexp {^([-+]?[0-9][0-9,]*\.?[0-9]*) ps\M} $reason -> listed]} {
+                result 0 "slack $name" "$detail, and $key does not begin with a figure in ps: $reason"
+                continue
+            }
+            set listed [string map {, ""} $listed]
+            # figures are kept to 0.1 ps
+            if {$worst < 0 && round($worst * 10) < round($listed * 10)} {
+                result 0 "slack $name" "$detail, worse than the $listed ps that $key lists"
+            } elseif {$worst < 0} {
+                result 1 "slack $name" "$detail, pending as $key ($listed ps)"
+            } else {
+                result 1 "slack $name" "$detail; $key is listed but not needed"
+            }
         }
     }
 }

@@ -32,7 +32,8 @@ check-flow-slice:
 # each must fail its own line. In copies of the constraints, shift names a
 # port that doesn't exist, capture loses the output delays of the spine and
 # func gets the core clock at half its period, while the copy of the pending
-# list has no slack key. A copy of the database loses one net's wire, the
+# list lists func's slow setup at -1.0 ps, its slow hold without a figure and
+# its fast setup not at all. A copy of the database loses one net's wire, the
 # fixing of one macro and one cell's power pin, and gets one DRC marker.
 FLOW_BROKEN := $(CHECKS_DIR)/broken/flow
 
@@ -94,7 +95,9 @@ check-flow-fails:
 	    $(FLOW_BROKEN)/constraints/func.sdc
 	@grep -q 'period 450.45 ' $(FLOW_BROKEN)/constraints/func.sdc || { echo "period not changed"; exit 1; }
 	@! grep -q '^set_output_delay .*spine_outputs' $(FLOW_BROKEN)/constraints/capture.sdc || { echo "output delays not removed"; exit 1; }
-	grep -v '^flow_slack_$(BANK)[[:space:]]' signoff/pending > $(FLOW_BROKEN)/pending
+	grep -v '^flow_slack_$(BANK)_' signoff/pending > $(FLOW_BROKEN)/pending
+	printf '%s\n' 'flow_slack_$(BANK)_func_slow_setup -1.0 ps, damaged copy' \
+	    'flow_slack_$(BANK)_func_slow_hold about zero, damaged copy' >> $(FLOW_BROKEN)/pending
 	@printf '%s\n' "$$FLOW_DAMAGE" > $(FLOW_BROKEN)/damage.tcl
 	@CHECK_DB_IN=$(BUILD)/$(BANK)/12_final.odb CHECK_DB=$(FLOW_BROKEN)/12_final.odb \
 	    $(RUN_LAYOUT) $(FLOW_BROKEN)/damage.tcl > $(FLOW_BROKEN)/damage.log 2>&1 \
@@ -106,7 +109,9 @@ check-flow-fails:
 	if [ $$status -eq 0 ]; then echo "flow gate passed on the damaged bank"; exit 1; fi; \
 	log=$(FLOW_BROKEN)/check_flow.log; missed=0; \
 	for expected in 'constraints shift: .*no_such_port' 'endpoints capture: [1-9]' \
-	    'slack func_slow: setup -.*has no flow_slack_$(BANK)' 'drc markers: 1 '; do \
+	    'slack func_slow: setup -.*worse than the -1.0 ps that flow_slack_$(BANK)_func_slow_setup lists' \
+	    'slack func_slow: hold .*flow_slack_$(BANK)_func_slow_hold does not begin with a figure' \
+	    'slack func_fast: setup -.*has no flow_slack_$(BANK)_func_fast_setup' 'drc markers: 1 '; do \
 	    grep -q "^FAIL $$expected" $$log || { echo "not caught: $$expected"; missed=1; }; \
 	done; \
 	for line in routes macros 'supply pins'; do \
