@@ -25,7 +25,7 @@ RTL := $(sort $(wildcard rtl/*.v))
 OPENROAD ?= openroad
 PYTHON_EXE ?= python3
 
-.PHONY: all ci docs timing-modes place place-bank place-top route route-bank route-top \
+.PHONY: all ci signoff docs timing-modes place place-bank place-top route route-bank route-top \
     synth-bank synth-top views-bank check-floorplan check-floorplan-fails pictures clean FORCE
 
 all: route check-floorplan check-floorplan-fails pictures
@@ -34,6 +34,10 @@ all: route check-floorplan check-floorplan-fails pictures
 # integration checks in order, with a pass and fail count (README, section Tests)
 ci:
 	scripts/ci_checks.sh
+
+# both levels to GDS, the sign-off command at each, and the own checks (hours)
+signoff:
+	scripts/signoff_checks.sh
 
 # every document renders without a warning
 docs:

@@ -4,26 +4,8 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-passed=0
-failed=0
 log_dir=build/ci
-mkdir -p "$log_dir"
-
-check() {
-    local name=$1
-    shift
-    local log="$log_dir/$name.log"
-    local start=$SECONDS
-    if "$@" >"$log" 2>&1; then
-        passed=$((passed + 1))
-        echo "PASS $name ($((SECONDS - start)) s)"
-    else
-        failed=$((failed + 1))
-        echo "FAIL $name ($((SECONDS - start)) s), last lines of $log:"
-        tail -n 15 "$log" | sed 's/^/    /'
-    fi
-}
-
+source scripts/checklist.sh
 
 check lock signoff lock
 check bank_function signoff run signoff/slc_bank.toml --only lock,design,bench,mutants,coverage --out build/ci/signoff_bank
@@ -48,5 +30,4 @@ check equivalence_top make equivalence-top
 check equivalence_fails_on_bad_input make equivalence-fails
 check cell_checks_fail_on_bad_input make check-cells-fails
 
-echo "$passed passed, $failed failed"
-[ "$failed" -eq 0 ]
+summary
