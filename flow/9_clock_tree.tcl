@@ -421,6 +421,31 @@ if {[info exists scan_enable_root_buffer]} {
     set highest [lindex [lsort -integer [dict keys $tops]] end]
     lappend branches [enable_branch $root scan_enable_registers [dict get $tops $highest] \
         [[$block findInst $scan_enable_root_buffer] getLocation]]
+
+    # A clock gate deep in the core tree, behind the balance buffers at its
+    # root, gets its clock about 500 ps after the early branch's enable
+    # (runs, record 013). Such gates move to a branch of their own, which is
+    # delayed like the others.
+    set late_gates {}
+    foreach inst [$block getInsts] {
+        if {![string match scan_enable_early_* [$inst getName]]} {
+            continue
+        }
+        foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+            if {![$iterm isInputSignal] || ![string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+                continue
+            }
+            set hold [enable_slack [[$iterm getInst] getName]/[[$iterm getMTerm] getName] min]
+            if {$hold ne "" && $hold < $hold_margin} {
+                lappend late_gates $iterm
+            }
+        }
+    }
+    if {[llength $late_gates] > 0} {
+        set box [[lindex $late_gates 0] getBBox]
+        lappend branches [enable_branch $root scan_enable_late_gates $late_gates [list [$box xMin] [$box yMin]]]
+    }
+    puts "scan enable: [llength $late_gates] clock gates short of hold on the early branch moved to a branch of their own"
     puts "scan enable: [llength $branches] branches on [$root getName], [remove_idle_enable_buffers] idle buffers removed"
     estimate_parasitics -placement
     foreach buffer $branches {
