@@ -286,7 +286,8 @@ report_scenes
 # need hold delay that the registers' setup can spare but the blocks' can't,
 # and the repair can only pad the shared root. Each block pin and the
 # registers' tree get a buffer of their own on the root, and delay goes in
-# front of each of these until hold is met, as far as setup allows.
+# front of each of these until hold is met, as far as setup allows, and
+# then in front of the buffers below where setup stopped it.
 proc enable_slack {through side} {
     set worst ""
     foreach scene [get_scenes *] {
@@ -392,8 +393,21 @@ proc pad_enable_branch {buffer} {
         }
         incr added
     }
+    set hold [enable_slack $through min]
     puts [format "scan enable: %d delay cells in front of %s, hold %.1f ps, setup %.1f ps" \
-        $added [$buffer getName] [enable_slack $through min] [enable_slack $through max]]
+        $added [$buffer getName] $hold [enable_slack $through max]]
+
+    # Where setup stopped the padding short of hold, the buffers below take
+    # the rest, each for its own loads, so one far leaf with little setup to
+    # spare does not hold back the registers of the other leaves.
+    if {$hold ne "" && $hold < $::hold_margin} {
+        foreach iterm [[[$buffer findITerm Y] getNet] getITerms] {
+            set child [$iterm getInst]
+            if {[$iterm isInputSignal] && [regexp {^(BUF|INV)} [[$child getMaster] getName]]} {
+                pad_enable_branch $child
+            }
+        }
+    }
 }
 
 if {[info exists scan_enable_root_buffer]} {
