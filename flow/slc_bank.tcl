@@ -117,8 +117,11 @@ set gate_delay_cell BUFx2_ASAP7_75t_R
 # functional paths.
 set chain_tree_levels 1
 set sram_clock_pins {clk rclk wclk}
-# hold margin of the repairs, in ps
-set hold_margin 5
+# Margins of the repairs at global route, in ps. The routed wires' extraction
+# read up to 18 ps less setup slack and 6 ps less hold slack than the global
+# route's estimate on the bank of run 022.
+set hold_margin 10
+set setup_margin 20
 # clock pins' slew at the slow corner on global route parasitics, in ps: the
 # typical corner's limit is 60 ps, about 0.7 of the slow corner's slew
 set clock_slew_target 70

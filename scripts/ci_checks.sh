@@ -10,6 +10,7 @@ source scripts/checklist.sh
 check lock signoff lock
 check bank_function signoff run signoff/slc_bank.toml --only lock,design,bench,mutants,coverage --out build/ci/signoff_bank
 check slice_function signoff run signoff/slc_slice.toml --only lock,design,bench,mutants,coverage --out build/ci/signoff_slice
+check bench_one_sub_bank make bench-one-sub-bank
 check docs make docs
 check scan_enable_proof make prove-scan-enable
 check scan_enable_proof_fails_on_bad_input make prove-scan-enable-fails
