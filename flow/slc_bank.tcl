@@ -121,7 +121,7 @@ set sram_clock_pins {clk rclk wclk}
 # read up to 18 ps less setup slack and 6 ps less hold slack than the global
 # route's estimate on the bank of run 022.
 set hold_margin 10
-set setup_margin 20
+set setup_margin 40
 # clock pins' slew at the slow corner on global route parasitics, in ps: the
 # typical corner's limit is 60 ps, about 0.7 of the slow corner's slew
 set clock_slew_target 70
