@@ -441,17 +441,31 @@ if {[info exists scan_enable_root_buffer]} {
     # (runs, record 013). Such gates move to a branch of their own, which is
     # delayed like the others.
     set late_gates {}
+    set drivers {}
     foreach inst [$block getInsts] {
-        if {![string match scan_enable_early_* [$inst getName]]} {
-            continue
+        if {[string match scan_enable_early_* [$inst getName]]} {
+            lappend drivers $inst
         }
+    }
+    # down the early branch, through any buffer that a repair has put there
+    while {[llength $drivers] > 0} {
+        set drivers [lassign $drivers inst]
         foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
-            if {![$iterm isInputSignal] || ![string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set master [[[$iterm getInst] getMaster] getName]
+            if {[regexp {^(BUF|INV)} $master]} {
+                lappend drivers [$iterm getInst]
+                continue
+            }
+            if {![string match ICG* $master]} {
                 continue
             }
             set hold [enable_slack [[$iterm getInst] getName]/[[$iterm getMTerm] getName] min]
             if {$hold ne "" && $hold < $hold_margin} {
                 lappend late_gates $iterm
+                puts [format "scan enable: %s hold %.1f ps on the early branch" [[$iterm getInst] getName] $hold]
             }
         }
     }

@@ -189,8 +189,11 @@ set hold_pad_delay 16
 set hold_pad_margin 30
 set hold_pad_step 4
 set hold_pad_rounds 6
-# hold margin of the repairs, in ps
-set hold_margin 5
+# Margins of the repairs at global route, in ps. On the top of run 024 the
+# routed wires' extraction read func setup -164.0 ps where the tree stage's
+# estimate read -58.0 ps, and shift hold -9.0 ps at the fast corner.
+set hold_margin 10
+set setup_margin 40
 # clock pins' slew at the slow corner on global route parasitics, in ps: the
 # typical corner's limit is 60 ps, about 0.7 of the slow corner's slew
 set clock_slew_target 70
