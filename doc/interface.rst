@@ -343,7 +343,10 @@ Read hit latency
 Throughput
    With read hits spread over all banks, the slice answers one line per cycle
    while the response credits last. The testbench measures at least 970 lines
-   per 1,000 cycles.
+   per 1,000 cycles. Read hits to the lines of one sub-bank are answered at one
+   line every two cycles, and to the lines of one bank with both its sub-banks
+   loaded at about one line per cycle (the specification's rate table gives
+   the floors).
 
 Replacement and capacity sharing
 --------------------------------
