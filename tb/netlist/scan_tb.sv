@@ -53,6 +53,7 @@ module tb;
         .mem_fill_valid  (1'b0),
         .mem_fill_ready  (),
         .mem_fill_data   (512'b0),
+        .mem_fill_poison (1'b0),
         .axi_awvalid     (1'b0),
         .axi_awready     (),
         .axi_awaddr      (16'b0),
