@@ -69,7 +69,7 @@
       "+test=latency",
       "+test=collide",
       "+test=pressure",
-      "+test=ecc",
+      "+test=ecc +stuck_bit:u_bank0.u_subbank1.u_data_g0_h1.u_cell=151,105,0",
       "+test=policy",
       "+test=shadow",
       "+test=bist",

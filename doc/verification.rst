@@ -89,9 +89,14 @@ together must finish within 40 seconds.
        bank, one or two cycles apart in both cycle parities, must corrupt
        exactly one tag word or first data word. A poisoned writeback read back
        from memory must flag ``error`` on every read until a full-line write,
-       and its next writeback carries no poison. Then a dirty line over a stuck
-       tag bit in bank 3, a bit that the injector never flips, and a BIST that
-       must name the stuck data bit planted in bank 1 (macro 36)
+       and its next writeback carries no poison. In every sub-bank, a
+       full-line write that replays after a tag error must keep its own data
+       while two more writes of the sub-bank wait behind it. Then a dirty line
+       over a stuck tag bit in bank 3 and a line over a stuck data bit in bank
+       1, bits that the injector never flips. The data line is read and then
+       merged by partial writes that leave the faulty byte alone, and later
+       reads must still correct it. A BIST at the end must name the stuck data
+       bit (macro 36)
      - R7, R8
    * - policy
      - class targets and one or two epoch updates, with ``HELD`` and ``PROB``
@@ -141,8 +146,10 @@ plusargs the models behave as before. The bench reads the same plusargs, keeps
 its traffic out of the sets that hold a faulty word, and ends the run with a
 BIST whose ``bist_fail`` and ``BIST_RESULT`` must name the lowest numbered
 faulty macro. The ecc run plants stuck bits in banks 1 and 3 and must see bank
-1 named, the scan run one stuck bit in a check array of bank 3, and the regs
-run a coupling fault in a shadow stack with every bank passing. A fault in a
+1 named. In the bank's own sign-off bench it plants one stuck data bit instead,
+in word 3 of a line half in bank 0 sub-bank 1 (macro 19). The scan run plants
+one stuck bit in a check array of bank 3, and the regs run a coupling fault in
+a shadow stack with every bank passing. A fault in a
 top macro belongs in a run that sends no request to a sampled set, because the
 shadow monitor writes those macros.
 

@@ -621,6 +621,10 @@ module slc_tb #(
   int stuck_tag_word = 0;
   int stuck_tag_bit = 0;
   int stuck_tag_value = 0;
+  int stuck_data_macro = -1;
+  int stuck_data_word = 0;
+  int stuck_data_bit = 0;
+  int stuck_data_value = 0;
 
   // Macro numbers: 30b + 15s + i in the banks, 120 to 122 at the top
   function automatic string macro_path(int number);
@@ -660,6 +664,12 @@ module slc_tb #(
           stuck_tag_word = first;
           stuck_tag_bit = second;
           stuck_tag_value = third;
+        end
+        if (number < 120 && number % 15 >= 3 && number % 15 < 11 && stuck_data_macro < 0) begin
+          stuck_data_macro = number;
+          stuck_data_word = first;
+          stuck_data_bit = second;
+          stuck_data_value = third;
         end
         planted = 1;
       end
@@ -1406,6 +1416,31 @@ module slc_tb #(
                       $sformatf("lookup of a single tag error in bank %0d sub-bank %0d", unit / 2, unit % 2));
     end
 
+    // A full-line write that replays after a tag error keeps its own data
+    // while more writes of its sub-bank wait at the head
+    for (int unit = 0; unit < 8; unit++) begin
+      line_t queued[2];
+      bit [31:0] corrected;
+      longint start;
+      line = new_line(unit / 2, unit % 2, fresh_set(unit / 2, unit % 2));
+      plant({2'(unit / 2), 4'b0001}, line, 0);
+      foreach (queued[index])
+        queued[index] = new_line(unit / 2, unit % 2, fresh_set(unit / 2, unit % 2));
+      reg_read(ECC_CORRECTED, corrected);
+      start = cycle + 4;
+      send_write(line, '1, -1, start);
+      foreach (queued[index])
+        send_write(queued[index], '1, -1, start + 1 + longint'(index));
+      wait_idle();
+      send_read(line);
+      foreach (queued[index])
+        send_read(queued[index]);
+      wait_idle();
+      expect_counters(corrected + 1, uncorrected + 1, uncorrected + 1,
+                      $sformatf("full-line write replayed over a tag error in bank %0d sub-bank %0d", unit / 2,
+                                unit % 2));
+    end
+
     // One arming against two writes in the same slot, then a poisoned line
     // through memory and back
     for (int kind = 0; kind < 3; kind++)
@@ -1416,6 +1451,8 @@ module slc_tb #(
 
     if (stuck_tag_macro >= 0)
       stuck_tag_lookups();
+    if (stuck_data_macro >= 0)
+      stuck_data_lookups();
   endtask
 
   // Full-line write hits to a clean line in each sub-bank of one bank, a
@@ -1623,6 +1660,80 @@ module slc_tb #(
     if (value < corrected_before + 4)
       report_error($sformatf("lookups over tag bit %0d stuck at %0d in way %0d: ECC_CORRECTED %0d, expected %0d or more",
                              code_bit, stuck_tag_value, way, value, corrected_before + 4));
+  endtask
+
+  // A stuck bit in a data array reaches columns that the injector never
+  // flips. A line whose data differs from the stuck value is placed in the
+  // faulty word, read, and then merged by a partial write that leaves the
+  // faulty byte alone. The merge must store check bits of the corrected
+  // word, so that later reads still correct the bit.
+  task automatic stuck_data_lookups();
+    int bank;
+    int subbank;
+    int macro;
+    int set;
+    int way;
+    int line_bit;
+    line_t line;
+    enables_t enables;
+    bit [31:0] corrected_before;
+    bit [31:0] uncorrected_before;
+    bit [31:0] value;
+    data_t stored;
+    bit differs;
+
+    // Data words are {set, way bit 0, half}, and the h1 macro holds bits 255:128 of a half
+    bank = stuck_data_macro / 30;
+    subbank = (stuck_data_macro % 30) / 15;
+    macro = stuck_data_macro % 15 - 3;
+    set = stuck_data_word / 4;
+    way = 2 * (macro / 2) + (stuck_data_word / 2) % 2;
+    line_bit = 256 * (stuck_data_word % 2) + 128 * (macro % 2) + stuck_data_bit;
+
+    reg_read(ECC_CORRECTED, corrected_before);
+    reg_read(ECC_UNCORRECTED, uncorrected_before);
+    for (int index = 0; index < way; index++) begin
+      send_read(new_line(bank, subbank, set));
+      wait_idle();
+    end
+
+    line = new_line(bank, subbank, set);
+    differs = 0;
+    for (int attempt = 0; attempt < 16 && !differs; attempt++) begin
+      send_write(line, '1);
+      wait_idle();
+      stored = golden_line(line);
+      differs = stored[line_bit] != stuck_data_value[0];
+    end
+    if (!differs) begin
+      report_error($sformatf("no written line differs from data bit %0d stuck at %0d", line_bit, stuck_data_value));
+      return;
+    end
+    plant_data_error(line, 0);
+    for (int index = 0; index < 2; index++) begin
+      send_read(line);
+      wait_idle();
+    end
+
+    enables = partial_enables();
+    enables[line_bit / 8] = 0;
+    send_write(line, enables);
+    send_read(line);
+    wait_idle();
+    enables = partial_enables();
+    enables[line_bit / 8] = 0;
+    send_write(line, enables);
+    send_read(line);
+    wait_idle();
+
+    reg_read(ECC_UNCORRECTED, value);
+    if (value != uncorrected_before)
+      report_error($sformatf("lookups over data bit %0d stuck at %0d in way %0d: ECC_UNCORRECTED %0d, expected %0d",
+                             line_bit, stuck_data_value, way, value, uncorrected_before));
+    reg_read(ECC_CORRECTED, value);
+    if (value < corrected_before + 4)
+      report_error($sformatf("lookups over data bit %0d stuck at %0d in way %0d: ECC_CORRECTED %0d, expected %0d or more",
+                             line_bit, stuck_data_value, way, value, corrected_before + 4));
   endtask
 
   //--------------------------------------------------------------------------
