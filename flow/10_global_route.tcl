@@ -43,8 +43,13 @@ proc split_clock_leaf {inst} {
         incr sy [lindex $sink 3]
     }
     set name [$inst getName]_twin
+    set suffix _twin
+    for {set k 1} {[$block findInst $name] ne "NULL"} {incr k} {
+        set suffix _twin$k
+        set name [$inst getName]$suffix
+    }
     set twin [odb::dbInst_create $block [$inst getMaster] $name]
-    set twin_net [odb::dbNet_create $block [$net getName]_twin]
+    set twin_net [odb::dbNet_create $block [$net getName]$suffix]
     $twin_net setSigType CLOCK
     [$twin findITerm A] connect [[$inst findITerm A] getNet]
     [$twin findITerm Y] connect $twin_net
@@ -106,12 +111,20 @@ proc repair_clock_slew {target sram_pins {rounds 10}} {
                 incr changed
                 continue
             }
+            # A BUFx24 splits up to three times, twins too, so that a leaf
+            # spread along a long edge ends in parts of about a quarter its
+            # length (run 024's bank: 116.1 ps at a twin, 77.4 ps at the
+            # typical corner in sign-off).
             set name [get_full_name $inst]
-            if {[dict exists $split $name] || [string match *_twin $name]} {
+            if {[dict exists $split $name] && [dict get $split $name] >= 3} {
                 dict set stuck $driver $master
                 continue
             }
-            dict set split $name [split_clock_leaf [$block findInst $name]]
+            if {[split_clock_leaf [$block findInst $name]] == 0} {
+                dict set stuck $driver $master
+                continue
+            }
+            dict incr split $name
             incr changed
         }
         puts "clock slew: round $round, [dict size $drivers] drivers over $target ps, $changed changed"
