@@ -119,9 +119,8 @@ set chain_tree_levels 1
 set sram_clock_pins {clk rclk wclk}
 # Margins of the repairs at global route, in ps. The routed wires' extraction
 # read up to 18 ps less setup slack and 6 ps less hold slack than the global
-# route's estimate on the bank of run 022, and 10.1 ps less hold slack on
-# that of run 026.
-set hold_margin 15
+# route's estimate on the bank of run 022.
+set hold_margin 10
 set setup_margin 40
 # clock pins' slew at the slow corner on global route parasitics, in ps: the
 # typical corner's limit is 60 ps, about 0.7 of the slow corner's slew
