@@ -262,6 +262,69 @@ tracks in the congestion estimate, and DRC counts the router's violations.
      - not read
      - 0
      - not read
+   * - 022
+     - bank
+     - GDS (timing on extracted wires)
+     - -17.5
+     - -0.14
+     - -1.3 (fast)
+     - not read
+     - 0
+     - not read
+   * - 023
+     - bank
+     - GDS (timing on extracted wires)
+     - +0.7
+     - 0
+     - +5.3 (fast)
+     - not read
+     - 0
+     - not read
+   * - 024
+     - bank
+     - GDS, whole sign-off (clocks failed)
+     - +6.8
+     - 0
+     - +5.6 (fast)
+     - not read
+     - 0
+     - 18,556
+   * - 024
+     - top
+     - GDS (timing on extracted wires)
+     - -164.0
+     - -149.7
+     - -9.0 (shift and capture, fast)
+     - not read
+     - 0
+     - 19,700
+   * - 025
+     - top
+     - GDS (timing on extracted wires)
+     - -216.6
+     - -149.1
+     - -5.0 (shift and capture, fast)
+     - not read
+     - 0
+     - 19,542
+   * - 026
+     - bank
+     - GDS (timing on extracted wires)
+     - +28.7
+     - 0
+     - -0.1 (fast)
+     - not read
+     - 0
+     - not read
+   * - 027
+     - bank
+     - GDS (timing on extracted wires)
+     - -31.1
+     - -0.22
+     - +1.7 (fast)
+     - not read
+     - 0
+     - not read
 
 The models, the bench and the netlist simulations are described with their
 figures in the verification plan. The records, one file each in this folder,
@@ -280,3 +343,4 @@ named by their number:
 - 011: Egress load enables from registers, backed out (runs 012 to 014)
 - 012: Routed slew margin at the top, whole sign-off runs at both levels (run 015)
 - 013: Clock slew, scan enable placement and the test modes' input budgets (runs 016 to 021)
+- 014: Bank and sub-bank rates, one error per arming, poison through memory, and the flow gate by scene (runs 022 to 027)
