@@ -311,8 +311,16 @@ proc move_pin {iterm net} {
         [$iterm getNet] setDoNotTouch 0
         $iterm disconnect
     }
-    $iterm connect $net
+    connect_held $iterm $net
     $inst setDoNotTouch $held
+}
+
+# Connects a pin to a net of the held scan enable tree, which keeps its mark
+proc connect_held {iterm net} {
+    set held [$net isDoNotTouch]
+    $net setDoNotTouch 0
+    $iterm connect $net
+    $net setDoNotTouch $held
 }
 
 proc enable_branch {root name loads location} {
@@ -373,7 +381,7 @@ proc pad_enable_branch {buffer} {
         set name [$buffer getName]_delay_$added
         set delay [odb::dbInst_create $block [[ord::get_db] findMaster $::balance_cell] $name]
         set net [odb::dbNet_create $block ${name}_net]
-        [$delay findITerm A] connect [$input getNet]
+        connect_held [$delay findITerm A] [$input getNet]
         [$delay findITerm Y] connect $net
         move_pin $input $net
         $delay setLocation {*}[$buffer getLocation]
