@@ -243,3 +243,54 @@ run     func slow            func fast            shift slow / fast    capture s
 027     -31.1 / +22.7        +135.6 / +1.7        +2,720.8 / +22.7,    +181.3 / +22.7,
                                                   +2,938.8 / +1.7      +286.3 / +1.7
 ======= ==================== ==================== ==================== ====================
+
+Sign-off of the run 026 bank, in part
+-------------------------------------
+
+``signoff run signoff/slc_bank.toml --only slack,clocks,electrical -j 4``
+on run 026's bank:
+
+.. code-block:: text
+
+   FAIL  electrical   10 of 19 items passed, 1961 s
+           fail slew/func/SS: 2 pins over; worst rebuffer13803/A 0.3482 ns (at most 0.32), rebuffer30467/A 0.3299 ns (at most 0.32)
+   FAIL  slack        51 of 54 items passed, 1964 s
+           fail hold/func/FF: -0.000978 ns (at least 0), u_bist.bist_mode$_DFFE_PP_/QN to u_subbank1.u_data_g3_h0.u_cell/wd_in[67]; 2 of 53687 endpoints miss, by 0.001565 ns in all
+
+The clocks group had not ended when this record was written.
+
+The hold miss is the flow gate's one endpoint. The two slews over 320 ps
+are new in run 026 and were not read further. Neither level has had a whole
+sign-off run on this layout, and ``make signoff`` has not run whole.
+
+Run 026's top
+-------------
+
+The top of run 026 first stopped in stage 9: the padding below a branch
+connected a delay cell to a held net of the enable tree (ODB-0373), which
+commit ``0ae3528`` mends. Flow gate of the top built by that commit, setup /
+hold in ps:
+
+============ ============================ ============================
+scene        run 025                      run 026
+============ ============================ ============================
+func slow    -216.6 / +24.6               -136.0 / +20.6
+func fast    +70.6 / +10.0                +92.7 / +8.7
+shift slow   +43.3 / +16.0                +87.3 / +13.5
+shift fast   +406.1 / -5.0                +456.7 / -4.4
+capture slow -158.5 / +16.0               +10.6 / +13.5
+capture fast +172.8 / -5.0                +217.5 / -4.4
+============ ============================ ============================
+
+Router violations 0. Capture setup is met. The project's own checks
+(cells, skew, flat timing, IR, netlist simulations and equivalence) ran on
+run 025's top, not on run 026's.
+
+Open after these runs
+---------------------
+
+The top's func setup (bank outputs into the egress load enables, and
+``mem_wb_data``) and capture setup on the AXI pins, the top's hold buffers
+(mostly on the mesh and fill inputs) and its clock skew, the bank's one hold
+endpoint, its two slews and its utilization, and a whole ``make signoff``
+run. Each miss stands in ``signoff/pending`` with its figure.

@@ -325,6 +325,15 @@ tracks in the congestion estimate, and DRC counts the router's violations.
      - not read
      - 0
      - not read
+   * - 026
+     - top
+     - GDS (timing on extracted wires)
+     - -136.0
+     - not read
+     - -4.4 (shift and capture, fast)
+     - not read
+     - 0
+     - not read
 
 The models, the bench and the netlist simulations are described with their
 figures in the verification plan. The records, one file each in this folder,

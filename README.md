@@ -16,24 +16,20 @@ pass to repair three faults (record 014): a sub-bank now serves read hits at
 one line per two-cycle slot and a bank with both sub-banks loaded at about a
 line per cycle, one `ECC_INJECT` arming plants one error, and a line written
 back with poison comes back from memory flagged (new input
-`mem_fill_poison`). Both levels were laid out again as run 025 (flow of
-commit `26497dc`; the bank is identical to run 024's). The bank meets every
-mode at both corners in the flow gate (func setup +6.8 ps, hold +5.6 ps at
-the fast corner). The top meets hold in func and shift at the slow corner,
-and misses func setup by 216.6 ps (bank 2's `out_kind` into the egress skid
-buffers' load enables), capture setup by 158.5 ps (AXI outputs to the west
-pins against half the test period) and hold at the fast corner in shift and
-capture by 5.0 ps (mesh inputs). Its hold buffers take 11.91% of cell area
-against 7%, and its core clock skew is 222.8 ps against 120 ps. Both levels
-are routed to a GDS with no router violation.
+`mem_fill_poison`). Both levels were laid out again; the layout of the
+committed flow is run 026 (flow of commit `0ae3528`). The bank meets every
+mode at both corners in the flow gate but for one SRAM write-data pin at the
+fast corner (hold -0.1 ps; func setup +28.7 ps). The top meets every scene but func setup at the slow corner (-136.0 ps) and hold at the fast corner in shift and capture (-4.4 ps, mesh inputs); the scan enable's hold miss of 403.8 ps in run 021 is gone. On run 025's top its hold buffers took 11.91% of cell area against 7% and its core clock skew was 222.8 ps against 120 ps. Both levels are
+routed to a GDS with no router violation.
 
-**The bank (`slc_bank`) is signed off** on its run 024 layout, which run
-025 repeats exactly: see the bank row of the table below
-(`runs/signoff.csv`, record 014). The top is not. Its last complete set of
-verdicts is that of run 015 (record 012); no sign-off group has judged the
-top of the new RTL. `make signoff` runs both levels' sign-off and the own
-checks together; it has not yet run whole. Open items are listed in
-`signoff/pending`.
+Neither level is signed off on the new RTL. The whole sign-off run of run
+024's bank passed 26 groups and failed clocks (7 clock pins at 77.4 ps
+against 60 ps at the typical corner), which run 026 repairs; on run 026's
+bank, sign-off's slack and electrical groups fail by one hold endpoint
+(-1.0 ps) and two slews over 320 ps. No sign-off group has judged the top of
+the new RTL; its last whole run is run 015's (record 012). `make signoff`
+runs both levels' sign-off and the own checks together, and has not yet run
+whole. Open items are listed in `signoff/pending`.
 
 **RTL freeze** was declared at commit `13a215b`; the repairs of record 014
 change the RTL after it, each with a failing bench check as its reason.
@@ -46,8 +42,9 @@ flops of the 1,000 allowed.
 
 ## Targets and results
 
-Layout figures come from run 020 (flow of commit `edb993e`), measured at
-that commit (record 013), and the bench figures from the sign-off bench
+Layout figures come from run 026 (flow of commit `0d9a74b`) unless a row
+names run 025 (flow of `26497dc`, the same bank as run 024's), measured at
+those commits (record 014), and the bench figures from the sign-off bench
 check of the same RTL. Sign-off figures name their run. Timing is worst
 slack on extracted wires with propagated clocks, 5% derates and 27 ps of
 setup uncertainty. Figures that rest on the SRAMs' typical-only views are
@@ -63,28 +60,29 @@ estimates.
 | scan chains | at most 1,000 flops | 25 a bank (997 and 998), 26 at the top (23,959 flops) | netlist shift simulation |
 | bank setup / hold, slow corner | positive | func +28.7 / +20.3, shift +2,767.3 / +20.3, capture +220.8 / +20.3 ps | `make check-flow` |
 | bank setup / hold, fast corner | positive | func +160.1 / -0.1, shift +2,941.1 / -0.1, capture +304.5 / -0.1 ps (one SRAM write-data pin) | `make check-flow` |
-| top setup / hold, slow corner | positive | func -216.6 / +24.6, shift +43.3 / +16.0, capture -158.5 / +16.0 ps | `make check-flow` |
-| top setup / hold, fast corner | positive | func +70.6 / +10.0, shift +406.1 / -5.0, capture +172.8 / -5.0 ps | `make check-flow` |
-| flat timing of the slice, setup / hold | positive | func -213.4 / +11.0 slow, +61.8 / +3.8 fast; shift +43.3 / +15.2 slow, +406.1 / -2.9 fast; capture -222.4 / -19.5 slow, +180.6 / -27.9 fast (ps) | `make flat-timing` |
-| core clock skew | at most 120 ps | bank 55.9 / 49.2 ps, top 222.8 / 119.1 ps (119.1 ps fast across the hierarchy), top shift group 222.8 / 121.5 ps (slow / fast) | `make check-skew` |
+| top setup / hold, slow corner | positive | func -136.0 / +20.6, shift +87.3 / +13.5, capture +10.6 / +13.5 ps | `make check-flow` |
+| top setup / hold, fast corner | positive | func +92.7 / +8.7, shift +456.7 / -4.4, capture +217.5 / -4.4 ps | `make check-flow` |
+| flat timing of the slice, setup / hold | positive | run 025: func -213.4 / +11.0 slow, +61.8 / +3.8 fast; shift +43.3 / +15.2 slow, +406.1 / -2.9 fast; capture -222.4 / -19.5 slow, +180.6 / -27.9 fast (ps) | `make flat-timing` |
+| core clock skew | at most 120 ps | bank 65.2 / 48.1 ps (run 026); top 222.8 / 119.1 ps (119.1 ps fast across the hierarchy), top shift group 222.8 / 121.5 ps (run 025; slow / fast) | `make check-skew` |
 | router violations, bank / top | 0 | 0 / 0 | detailed routing and fill |
-| hold buffers | under 7% of cell area | bank 4.22%, top 11.91% | `make check-cells` |
-| SLVT cells | at most 32% | bank 7.81%, top 9.79% | `make check-cells` |
-| utilization | bank about 62% | bank 66.58%, top 87.3% | `make check-cells`, `make check-floorplan` |
-| static IR, shift workload | bank 0.8%, top 1.6% | bank 0.101%, top VDD 1.040% (7.28 mV), VSS 0.801% | `make ir-drop`, fast corner |
-| static IR, functional workload | bank 0.8%, top 1.6% | bank 0.640%; top VDD 4.443% (31.1 mV) at the bank terminals; sign-off IR passed on run 015 (VDD 1.08%, 7.53 mV; VSS 1.37%, 9.58 mV) | `make ir-drop`, sign-off IR check |
-| staggered shift, every chain | all chains shift | 126 of 126 on the final netlists | `make scan-shift` |
-| no unknown control output after reset | none | none on the final netlists | `make xcheck` |
-| BIST on the final netlists | no failure | passes, no failing macro | `make bist-netlist` |
-| equivalence, final netlist | proved | bank and top proved | `make equivalence` |
-| bank whole sign-off | SIGNOFF PASS | run 020: **SIGNOFF PASS**, 27 groups passed; setup +43.0 ps, hold +1.3 ps, 128.46 mW | `signoff run signoff/slc_bank.toml`, `runs/signoff.csv`, record 013 |
-| top whole sign-off | SIGNOFF PASS | run 015: every group judged, 23 pass, among them DRC (775 drawn windows), LVS, IR, routing (run alone), grid, power and gatesim; slack open (func setup -187.7 ps); clocks open (typical clock slew 104.1 ps); SDC fails (scan_en shift budget); electrical failed only on its stale pending row; no whole run since | `signoff run signoff/slc_slice.toml`, record 012 |
+| hold buffers | under 7% of cell area | bank 4.15% (run 026), top 11.91% (run 025) | `make check-cells` |
+| SLVT cells | at most 32% | bank 14.08% (run 026), top 9.79% (run 025) | `make check-cells` |
+| utilization | bank about 62% (band 57 to 67%) | bank 67.00% (run 026), top 87.3% at placement | `make check-cells`, `make check-floorplan` |
+| static IR, shift workload | bank 0.8%, top 1.6% | bank 0.101% (run 026); top VDD 1.077% (7.54 mV), VSS 0.830% (run 025) | `make ir-drop`, fast corner |
+| static IR, functional workload | bank 0.8%, top 1.6% | bank 0.654% (run 026); top VDD 4.571% at the bank terminals (run 025); sign-off IR passed on the run 024 bank and on run 015's top (VDD 1.08%, VSS 1.37%) | `make ir-drop`, sign-off IR check |
+| staggered shift, every chain | all chains shift | 126 of 126 on the run 025 netlists | `make scan-shift` |
+| no unknown control output after reset | none | none on the run 025 netlists | `make xcheck` |
+| BIST on the final netlists | no failure | passes on the run 025 netlists, no failing macro | `make bist-netlist` |
+| equivalence, final netlist | proved | bank (run 026) and top (run 025) proved | `make equivalence` |
+| bank whole sign-off | SIGNOFF PASS | run 024: SIGNOFF FAIL, 26 groups passed, clocks failed (7 clock pins at 77.4 ps against 60 ps, typical corner); setup +13.1 ps, hold +3.7 ps, 129.16 mW. Run 026, slack, clocks and electrical only: hold -1.0 ps (2 ends), 2 slews over 320 ps (348.2 ps), clocks not finished when this was written | `signoff run signoff/slc_bank.toml`, `runs/signoff.csv`, record 014 |
+| top whole sign-off | SIGNOFF PASS | not run on the new RTL; run 015 (record 012) was the last whole run | `signoff run signoff/slc_slice.toml` |
 | coverage, lines and branches | 90% each | sign-off coverage passes at both levels | sign-off coverage check |
 | mutants, top / bank | 85% of all, 70% of control | top 26 of 30, 15 of 20 in control; bank passes, five survivors, two killed since by the ecc run (record 014) | sign-off mutants |
 
-Layout pictures and IR maps are in `doc/images/`, drawn from run 020. The
-runs with their diagnoses are in `runs/` (records 012 and 013 for these
-figures). Open items are listed in `signoff/pending`.
+Layout pictures and IR maps are in `doc/images/`: the bank's from run 026,
+the top's picture from run 026 and its IR maps from run 025. The runs with
+their diagnoses are in `runs/` (record 014 for these figures). Open items are
+listed in `signoff/pending`.
 
 ## Building and testing
 
