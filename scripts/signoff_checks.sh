@@ -28,8 +28,10 @@ verdict() {
     [ "$status" -eq 0 ] && grep -q 'SIGNOFF PASS' "$log_dir/run_$2.log"
 }
 check signoff_slc_bank verdict "$bank_run" slc_bank
-check signoff_slc_slice verdict "$slice_run" slc_slice
 
+# The top's run takes hours longer than the bank's (its timing audits run
+# one mode after another), so the own checks run in the cores and memory
+# that the bank's run leaves free.
 check flow_gate make check-flow
 check floorplan make check-floorplan
 check cells make check-cells
@@ -40,5 +42,7 @@ check scan_shift make scan-shift
 check bist_netlist make bist-netlist
 check reset_xcheck make xcheck
 check equivalence make equivalence
+
+check signoff_slc_slice verdict "$slice_run" slc_slice
 
 summary
