@@ -138,7 +138,8 @@ $(eval $(call stage_rules,$(1),8_detail_place,$(BUILD)/$(1)/7_scan_stitch.odb))
 $(eval $(call stage_rules,$(1),9_clock_tree,$(BUILD)/$(1)/8_detail_place.odb))
 $(eval $(call stage_rules,$(1),10_global_route,$(BUILD)/$(1)/9_clock_tree.odb))
 $(eval $(call stage_rules,$(1),11_detail_route,$(BUILD)/$(1)/10_global_route.odb))
-$(eval $(call stage_rules,$(1),12_final,$(BUILD)/$(1)/11_detail_route.odb))
+$(eval $(call stage_rules,$(1),11_eco,$(BUILD)/$(1)/11_detail_route.odb))
+$(eval $(call stage_rules,$(1),12_final,$(BUILD)/$(1)/11_eco.odb))
 $(eval $(call gds_rules,$(1)))
 endef
 

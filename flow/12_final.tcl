@@ -3,7 +3,7 @@
 source [file join [file dirname [info script]] load.tcl]
 
 set ::clock_tree_built 1
-load_checkpoint 11_detail_route modes
+load_checkpoint 11_eco modes
 
 filler_placement $fill_cells
 global_connect

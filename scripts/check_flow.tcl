@@ -13,11 +13,13 @@ if {[info exists ::env(CHECK_PENDING)]} {
 set out $::env(CHECK_OUT)
 file mkdir $out
 
-# the router's count after its last iteration, and its reports after routing and after fill
-set route_log $build/11_detail_route.log
-set drc_reports [list $build/11_route_drc.rpt $build/12_route_drc.rpt]
+# the router's count after its last iteration, in the routing stage and in
+# each ECO round that routed, and its reports after routing, after the ECO and
+# after fill
+set route_logs [list $build/11_detail_route.log $build/11_eco.log]
+set drc_reports [list $build/11_route_drc.rpt $build/11_eco_drc.rpt $build/12_route_drc.rpt]
 
-foreach file [concat [list $checkpoint $pending_file $route_log] $drc_reports] {
+foreach file [concat [list $checkpoint $pending_file] $route_logs $drc_reports] {
     if {![file readable $file]} {
         puts "FAIL flow: cannot read $file"
         exit 1
@@ -276,15 +278,24 @@ foreach file $drc_reports {
     set largest [expr {max($largest, $count)}]
     result [expr {$count == 0}] "drc report [file tail $file]" "$count violations"
 }
-set handle [open $route_log]
-set counts [regexp -all -inline -line {Number of violations = ([0-9]+)} [read $handle]]
-close $handle
-if {[llength $counts] == 0} {
-    result 0 "drc log" "no count of violations in $route_log"
-} else {
-    set count [lindex $counts end]
-    set largest [expr {max($largest, $count)}]
-    result [expr {$count == 0}] "drc log" "$count violations after the router's last iteration"
+# The ECO stage routes only in rounds that inserted cells, and says how many
+# rounds it ran; a log with neither a count nor that line fails.
+foreach route_log $route_logs {
+    set handle [open $route_log]
+    set text [read $handle]
+    close $handle
+    set counts [regexp -all -inline -line {Number of violations = ([0-9]+)} $text]
+    set rounds [regexp -all -line {^eco: round [0-9]+: [0-9]+ cells added} $text]
+    if {[llength $counts] == 0 && [string match *11_eco.log $route_log] && $rounds > 0
+        && [regexp -line {^eco: round 1: 0 cells added} $text]} {
+        result 1 "drc log [file tail $route_log]" "no cell inserted, nothing routed"
+    } elseif {[llength $counts] == 0} {
+        result 0 "drc log [file tail $route_log]" "no count of violations in $route_log"
+    } else {
+        set count [lindex $counts end]
+        set largest [expr {max($largest, $count)}]
+        result [expr {$count == 0}] "drc log [file tail $route_log]" "$count violations after the router's last iteration"
+    }
 }
 puts "FIGURE router_violations $largest"
 
