@@ -67,6 +67,12 @@ proc is_clock_net {pin} {
     return [expr {$net ne "NULL" && [$net getSigType] eq "CLOCK"}]
 }
 
+# a net that the flow holds as built (the scan enable tree) is left alone
+proc is_held_net {pin} {
+    set net [[ord::get_db_block] findNet [get_full_name [get_nets -of_objects $pin]]]
+    return [expr {$net ne "NULL" && [$net isDoNotTouch]}]
+}
+
 proc driver_of {pin} {
     return [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
 }
@@ -80,7 +86,7 @@ proc is_macro_pin {pin} {
 proc clock_misses {target} {
     set misses {}
     foreach pin [get_pins -hierarchical */CLK] {
-        if {[pin_slew $pin] > $target} {
+        if {[pin_slew $pin] > $target && ![is_held_net $pin]} {
             set net [get_full_name [get_nets -of_objects $pin]]
             dict lappend misses $net $pin
         }
@@ -96,6 +102,10 @@ proc signal_misses {target} {
             continue
         }
         if {[is_clock_net $pin] || [llength [driver_of $pin]] != 1} {
+            continue
+        }
+        if {[is_held_net $pin]} {
+            puts "eco: signal pin [get_full_name $pin] [format %.1f [pin_slew $pin]] ps left: its net is held as built"
             continue
         }
         set net [get_full_name [get_nets -of_objects $pin]]
@@ -197,6 +207,10 @@ proc eco_round {round} {
     dict for {name slack} $holds {
         set pin [get_pins $name]
         set setup [get_property $pin slack_max]
+        if {[is_held_net $pin]} {
+            puts "eco: hold end $name at [format %.1f $slack] ps left: its net is held as built"
+            continue
+        }
         if {$setup eq "" || $setup < $eco_hold_setup_room} {
             puts "eco: hold end $name at [format %.1f $slack] ps left: setup slack $setup ps"
             continue
