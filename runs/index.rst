@@ -334,6 +334,24 @@ tracks in the congestion estimate, and DRC counts the router's violations.
      - not read
      - 0
      - not read
+   * - 028
+     - bank
+     - GDS (timing on extracted wires), routed ECO stage
+     - +14.2
+     - 0
+     - +5.7 (fast)
+     - not read
+     - 0
+     - 18,882
+   * - 028
+     - top
+     - GDS (timing on extracted wires), routed ECO stage
+     - -159.5
+     - -327.2
+     - -4.0 (shift and capture, fast)
+     - not read
+     - 0
+     - 18,684
 
 The models, the bench and the netlist simulations are described with their
 figures in the verification plan. The records, one file each in this folder,
@@ -353,3 +371,4 @@ named by their number:
 - 012: Routed slew margin at the top, whole sign-off runs at both levels (run 015)
 - 013: Clock slew, scan enable placement and the test modes' input budgets (runs 016 to 021)
 - 014: Bank and sub-bank rates, one error per arming, poison through memory, and the flow gate by scene (runs 022 to 027)
+- 015: Routed ECO stage, and the sign-off runs of runs 026 and 028
