@@ -155,6 +155,7 @@ set_global_routing_layer_adjustment $signal_layers $routing_adjustment
 global_route -congestion_report_file $build/10_congestion.rpt -verbose
 
 estimate_parasitics -global_routing
+reload_modes
 report_scenes
 if {[info exists clock_slew_target]} {
     repair_clock_slew $clock_slew_target $sram_clock_pins

@@ -41,6 +41,7 @@ set eco_rounds 4
 
 proc extract {} {
     extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+    reload_modes
 }
 
 proc pin_slew {pin} {

@@ -280,6 +280,7 @@ restitch_by_leaf
 set ::clock_tree_built 1
 load_modes
 estimate_parasitics -placement
+reload_modes
 report_scenes
 
 # Scan enable branches. The enable's register is clocked early, so its paths

@@ -63,6 +63,24 @@ proc load_modes {} {
     set_dont_use $::env(LAYOUT_DONT_USE)
 }
 
+# The constraints count each port's budget from the register clocked
+# nearest the clock's mean arrival, and pick that register when they are
+# read. Read before the wires are estimated, they pick it by its arrival
+# without wires: on the top of run 028 that register's arrival was 23 ps
+# early against the one picked on extracted wires, and the stages repaired
+# the input ports' hold against it (flow gate func setup -159.5 ps, on the
+# same wires -182.9 ps with the constraints read afterwards; sign-off
+# -186.9 ps). Each stage reads them again once its wires are estimated.
+proc reload_modes {} {
+    set folder [file dirname $::env(SDC)]
+    foreach mode $::env(MODES) {
+        set_mode $mode
+        read_sdc -mode $mode $folder/$mode.sdc
+        set_propagated_clock [all_clocks]
+    }
+    set_mode [lindex $::env(MODES) 0]
+}
+
 proc load_checkpoint {name {timing single}} {
     load_libraries
     read_db $::build/$name.odb

@@ -304,6 +304,8 @@ puts "FIGURE router_violations $largest"
 # scene and side (flow_slack_LEVEL_MODE_CORNER_SIDE) with a figure in ps at
 # the start of its reason, and only while the slack is no worse than that.
 extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+# the port budgets' reference registers, picked again on the extracted wires
+reload_modes
 set scenes [lmap scene [get_scenes *] {get_name $scene}]
 foreach mode $::env(MODES) {
     foreach corner {slow fast} {

@@ -6,6 +6,7 @@ source [file join [file dirname [info script]] .. flow load.tcl]
 set ::clock_tree_built 1
 load_checkpoint 12_final modes
 extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+reload_modes
 
 set out [open $build/timing_modes.rpt w]
 puts $out "every mode and corner of $design, extracted wires, propagated clocks"
