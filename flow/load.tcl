@@ -153,7 +153,19 @@ proc remove_idle_buffers {} {
 
 # Repair moves cells along late paths, into the rows of the repeater
 # channels too. Cells other than repeaters that reach into a channel go back
-# to the spine's edge before legalization; returns how many moved.
+# to the spine's edge before legalization; returns how many moved. An
+# inverter is a repeater only if the repairs or the tree builder made it: on
+# the top of run 028 a synthesized inverter of the AXI front end's logic
+# stood 266 um out in the west channel, and the path from axi_arvalid ran
+# out to it and back (capture setup -164.4 ps in sign-off).
+proc is_channel_cell {inst} {
+    set master [[$inst getMaster] getName]
+    if {[regexp {^(BUF|TIE|TAPCELL|FILLER)} $master]} {
+        return 1
+    }
+    return [expr {[regexp {^INV} $master] && ![regexp {^(_\d+_|remap)} [$inst getName]]}]
+}
+
 proc evict_channel_logic {} {
     if {![info exists ::repeater_channels]} {
         return 0
@@ -162,7 +174,7 @@ proc evict_channel_logic {} {
     set moved 0
     foreach inst [$block getInsts] {
         set master [$inst getMaster]
-        if {[$master isBlock] || [$inst isFixed] || [regexp {^(BUF|INV|TIE|TAPCELL|FILLER)} [$master getName]]} {
+        if {[$master isBlock] || [$inst isFixed] || [is_channel_cell $inst]} {
             continue
         }
         set box [$inst getBBox]
