@@ -204,6 +204,91 @@ proc pad_pin {pin_name clock target} {
 
 set ::clock_tree_built 1
 
+# Register clock pins behind a net, through the tree's buffers and inverters
+proc registers_behind {net} {
+    set pins {}
+    set frontier [list $net]
+    while {[llength $frontier] > 0} {
+        set next {}
+        foreach net $frontier {
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} {
+                    continue
+                }
+                set inst [$iterm getInst]
+                set master [[$inst getMaster] getName]
+                if {[regexp {^(BUF|INV|CKINV)} $master]} {
+                    lappend next [[$inst findITerm Y] getNet]
+                } elseif {[[$iterm getMTerm] getName] eq "CLK" && [string match SDF* $master]} {
+                    lappend pins [$inst getName]/CLK
+                }
+            }
+        }
+        set frontier $next
+    }
+    return $pins
+}
+
+# The tree builder hangs a clock gate on a leaf like a register and builds a
+# tree of its own behind it, so the gate's registers end the gate's delay
+# and that tree's depth after the others: on the top of run 028 the 1,184
+# registers behind the three gates of the control unit stood 60 to 70 ps
+# after the rest at the fast corner, and set the core clock's spread of
+# 212.2 ps at the slow one. Each gate's clock pin moves up its branch, one
+# tree buffer at a time, while that brings its registers' mean arrival
+# closer to the clock's mean.
+proc hoist_gate {gate clock} {
+    set block [ord::get_db_block]
+    set inst [$block findInst $gate]
+    set clock_pin [$inst findITerm CLK]
+    set pins [registers_behind [[$inst findITerm GCLK] getNet]]
+    if {[llength $pins] == 0} {
+        return 0
+    }
+    set sum 0.0
+    foreach pin $pins {
+        set sum [expr {$sum + [pin_clock_arrival $pin $clock]}]
+    }
+    set gap [expr {$sum / [llength $pins] - [mean_clock_arrival $clock]}]
+    set first $gap
+    set moved 0
+    while {$gap > $::balance_step / 2 && $moved < 8} {
+        set net [$clock_pin getNet]
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "" || ![regexp {^BUF} [[$driver getMaster] getName]]} {
+            break
+        }
+        set before [pin_clock_arrival $gate/CLK $clock]
+        $clock_pin disconnect
+        $clock_pin connect [[$driver findITerm A] getNet]
+        estimate_parasitics -placement
+        set after [expr {$gap - ($before - [pin_clock_arrival $gate/CLK $clock])}]
+        if {abs($after) >= abs($gap)} {
+            $clock_pin disconnect
+            $clock_pin connect $net
+            estimate_parasitics -placement
+            break
+        }
+        set gap $after
+        incr moved
+    }
+    puts [format "clock tree: %s up %d tree buffers, its %d registers %.1f ps from the mean of %s (%.1f before)" \
+        $gate $moved [llength $pins] $gap $clock $first]
+    return $moved
+}
+foreach {pattern clock} $hoisted_gates {
+    foreach inst [$block getInsts] {
+        if {[string match $pattern [$inst getName]] && [string match ICG* [[$inst getMaster] getName]]} {
+            hoist_gate [$inst getName] $clock
+        }
+    }
+}
+
 # Hardened blocks: the tree was built to their clock pins as to any register,
 # with the blocks' insertion delays ignored. A block's registers then stand at
 # its clock pin's arrival plus its own mean latency, which comes with its

@@ -106,6 +106,9 @@ set balanced_clocks {}
 set block_balance {}
 set balance_cell BUFx4_ASAP7_75t_R
 set balance_step 20
+# the bank's clock gates stay where the tree builder hung them: its spread
+# is within the limit
+set hoisted_gates {}
 # registers clocked from the net of a clock gate's clock pin after the tree
 set early_clock_registers {}
 # no gate is clocked late: out_ready's budget leaves its gates the time (a

@@ -170,6 +170,9 @@ set block_balance {core_clk u_clock_mux_core.u_cell {u_bank0/clk u_bank1/clk u_b
 set balanced_clocks {axi_clk core_clk u_clock_mux_axi.u_cell}
 set balance_cell BUFx4_ASAP7_75t_R
 set balance_step 20
+# clock gates whose clock pins move up the core tree until their registers
+# meet the tree's mean arrival, with the clock
+set hoisted_gates {u_control.*.u_gate_*.u_cell core_clk}
 # registers clocked from the net of a clock gate's clock pin after the tree
 set early_clock_registers {u_test_clock.* u_test_clock.u_gate_top.u_cell}
 # no gate takes its enable straight from a port
