@@ -101,18 +101,68 @@ proc tree_leaves {} {
     return $leaves
 }
 
+# Late arrival in ps at the output of a leaf's driver, on placement wires
+proc leaf_arrival {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set arrival [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] arrival_max_rise]
+            if {$arrival ne ""} {
+                return $arrival
+            }
+        }
+    }
+    return 0
+}
+
+# Of the leaves within sram_leaf_reach um of the nearest one, an SRAM clock
+# pin takes the earliest. The SRAMs' read paths bind: 240 ps from the clock
+# to the read data, then the check-bit tree, in one cycle, while their write
+# inputs keep about 300 ps of setup, and an early clock also eases their
+# hold. Hung on the nearest leaf, a south SRAM of the bank of run 030 was
+# clocked 87 ps after the register that takes its read data, which missed
+# setup by 16.4 ps on the routed wires; on the leaf nearest the leaves' mean
+# arrival, 126 ps after it (-58.2 ps). The leaves' arrivals here, before the
+# later repairs, still differ from the routed ones, so the ECO stage moves
+# the clock of an SRAM whose read paths miss.
+set sram_leaf_reach 40
+set_propagated_clock [all_clocks]
 set leaves [tree_leaves]
+set leaf_arrivals {}
+set leaf_means {}
+dict for {root found} $leaves {
+    set sum 0.0
+    foreach leaf $found {
+        set arrival [leaf_arrival [lindex $leaf 0]]
+        dict set leaf_arrivals [[lindex $leaf 0] getName] $arrival
+        set sum [expr {$sum + $arrival}]
+    }
+    dict set leaf_means $root [expr {$sum / [llength $found]}]
+}
 foreach {iterm net_name} $sram_clocks {
     set box [$iterm getBBox]
     set x [expr {([$box xMin] + [$box xMax]) / 2}]
     set y [expr {([$box yMin] + [$box yMax]) / 2}]
     set best ""
     if {[dict exists $leaves $net_name]} {
+        set nearest_distance ""
         foreach leaf [dict get $leaves $net_name] {
             lassign $leaf net leaf_x leaf_y
             set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
-            if {$best eq "" || $distance < $best} {
+            if {$nearest_distance eq "" || $distance < $nearest_distance} {
+                set nearest_distance $distance
+            }
+        }
+        set mean [dict get $leaf_means $net_name]
+        foreach leaf [dict get $leaves $net_name] {
+            lassign $leaf net leaf_x leaf_y
+            set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+            if {$distance > $nearest_distance + [dbu $sram_leaf_reach]} {
+                continue
+            }
+            set gap [expr {[dict get $leaf_arrivals [$net getName]] - $mean}]
+            if {$best eq "" || $gap < $best_gap} {
                 set best $distance
+                set best_gap $gap
                 set nearest $net
             }
         }
@@ -124,8 +174,8 @@ foreach {iterm net_name} $sram_clocks {
         continue
     }
     $iterm connect $nearest
-    puts [format "clock tree: %s on %s, %.1f um from its driver" \
-        [[$iterm getInst] getName] [$nearest getName] [microns $best]]
+    puts [format "clock tree: %s on %s, %.1f um from its driver, %.1f ps from the leaves' mean arrival" \
+        [[$iterm getInst] getName] [$nearest getName] [microns $best] $best_gap]
 }
 # Buffers at the root of a tree bring its registers' mean arrival up to a
 # target in ps, one at a time while that narrows the gap. Returns the count.
