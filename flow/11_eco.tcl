@@ -9,8 +9,14 @@
 # that missed hold at the fast corner by up to 1 ps.
 #
 # Each round extracts the routed wires and inserts cells where they are needed:
-#   - register clock pins over eco_clock_slew at the slow corner get a clock
-#     buffer at their centre, which drives them from their leaf net;
+#   - register clock pins over eco_clock_slew at the slow corner move to the
+#     nearest leaf net of the tree whose driver's arrival is within
+#     eco_clock_match of their own leaf's at both corners; where no leaf is
+#     nearer, a copy of their leaf buffer at their centre, driven from that
+#     leaf's own input net, takes them. Either keeps them at their leaf's
+#     arrival: in run 028 a clock buffer of their own, driven from the leaf
+#     net, clocked a port register of the bank 90.5 ps after the port
+#     registers' mean, against sign-off's 45 ps;
 #   - standard cell inputs over eco_signal_slew at the slow corner get a
 #     buffer halfway along their wire from the driver;
 #   - a data input under eco_hold_target at a fast scene gets a delay buffer
@@ -34,10 +40,20 @@ set eco_clock_slew 75
 set eco_signal_slew 300
 set eco_hold_target 5
 set eco_hold_setup_room 40
-set eco_clock_cell BUFx4f_ASAP7_75t_R
+# a leaf whose driver arrives within this of the pin's own leaf (ps, late at
+# the slow corner and early at the fast one) may take the pin
+set eco_clock_match 10
 set eco_signal_cell BUFx6f_ASAP7_75t_SL
 set eco_hold_cell BUFx2_ASAP7_75t_R
-set eco_rounds 4
+set eco_rounds 6
+# SRAM clocks moved for their read paths: the reach in um, and the setup
+# won beyond the miss in ps
+set eco_macro_reach 60
+set eco_macro_gain 10
+# Further than this (ps) ahead of the need, the write inputs' hold would take
+# more delay cells than the rounds add: a leaf 175 ps early was the nearest
+# one to a south SRAM of the bank of run 031
+set eco_macro_window 80
 
 proc extract {} {
     extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
@@ -143,6 +159,213 @@ proc eco_cells {} {
     return $names
 }
 
+proc is_tree_buffer {inst} {
+    return [regexp {^(BUF|INV|CKINV)} [[$inst getMaster] getName]]
+}
+
+# The cell or port where a clock buffer's chain of tree buffers starts (a
+# root, a clock gate or a mux), with the number of inverters on the way. Two
+# leaves with the same origin carry the same clock, gated alike and of the
+# same sense.
+proc clock_origin {inst} {
+    set inverted 0
+    while {[is_tree_buffer $inst]} {
+        if {[regexp {^(INV|CKINV)} [[$inst getMaster] getName]]} {
+            set inverted [expr {!$inverted}]
+        }
+        set net [[$inst findITerm A] getNet]
+        if {$net eq "NULL"} {
+            return [list none $inverted]
+        }
+        set next ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set next [$iterm getInst]
+            }
+        }
+        if {$next eq ""} {
+            return [list [$net getName] $inverted]
+        }
+        set inst $next
+    }
+    return [list [$inst getName] $inverted]
+}
+
+# the tree's buffers, leaves and the levels above them: {name x y late
+# early origin} with the output's late arrival (slow corner) and early
+# arrival (fast corner) in ps
+proc clock_leaves {} {
+    set leaves {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![string match clkbuf_* [$inst getName]] && ![string match eco_clock* [$inst getName]]} {
+            continue
+        }
+        set out [$inst findITerm Y]
+        if {$out eq "NULL" || [$out getNet] eq "NULL" || [[$out getNet] getSigType] ne "CLOCK"} {
+            continue
+        }
+        set pin [get_pins [$inst getName]/Y]
+        lassign [$out getAvgXY] found x y
+        lappend leaves [list [$inst getName] $x $y [get_property $pin arrival_max_rise] \
+                            [get_property $pin arrival_min_rise] [clock_origin $inst]]
+    }
+    return $leaves
+}
+
+# Moves the clock pins of one net to a leaf of the same origin that matches
+# their own leaf's arrival: the nearest such leaf nearer to them than their
+# own driver, or else a copy of their leaf buffer, driven from its input net,
+# at their centre. A pin whose driver is no tree buffer stays. Returns the
+# names of the nets touched.
+proc rehang_clock_pins {net pins leaves match} {
+    set block [ord::get_db_block]
+    set driver [driver_of [lindex $pins 0]]
+    set leaf [get_full_name [get_cells -of_objects $driver]]
+    set leaf_inst [$block findInst $leaf]
+    if {$leaf_inst eq "NULL" || ![is_tree_buffer $leaf_inst]} {
+        foreach pin $pins {
+            puts "eco: clock pin [get_full_name $pin] [format %.1f [pin_slew $pin]] ps left: its driver $leaf is no tree buffer"
+        }
+        return {}
+    }
+    set origin [clock_origin $leaf_inst]
+    set late [get_property $driver arrival_max_rise]
+    set early [get_property $driver arrival_min_rise]
+    lassign [pin_xy $driver] dx dy
+    set sx 0
+    set sy 0
+    foreach pin $pins {
+        lassign [pin_xy $pin] x y
+        incr sx $x
+        incr sy $y
+        puts "eco: clock pin [get_full_name $pin] [format %.1f [pin_slew $pin]] ps on $leaf"
+    }
+    set n [llength $pins]
+    set cx [expr {$sx / $n}]
+    set cy [expr {$sy / $n}]
+    set own [expr {abs($dx - $cx) + abs($dy - $cy)}]
+    set best ""
+    foreach candidate $leaves {
+        lassign $candidate name x y cand_late cand_early cand_origin
+        if {$name eq $leaf || $cand_origin ne $origin
+            || abs($cand_late - $late) > $match || abs($cand_early - $early) > $match} {
+            continue
+        }
+        set distance [expr {abs($x - $cx) + abs($y - $cy)}]
+        if {$distance < $own && ($best eq "" || $distance < [lindex $best 1])} {
+            set best [list $name $distance]
+        }
+    }
+    set old_net [$block findNet $net]
+    if {$best ne ""} {
+        set name [lindex $best 0]
+        set new_net [[[$block findInst $name] findITerm Y] getNet]
+        puts "eco: [llength $pins] clock pins of $net move to $name, [format %.1f [microns [lindex $best 1]]] um from them ([format %.1f [microns $own]] um from $leaf)"
+    } else {
+        # a copy of the leaf buffer, on the leaf buffer's own input net
+        set input [$leaf_inst findITerm A]
+        set count [llength [eco_cells]]
+        while {[$block findInst eco_clock_$count] ne "NULL"} {
+            incr count
+        }
+        set inst [odb::dbInst_create $block [$leaf_inst getMaster] eco_clock_$count]
+        set new_net [odb::dbNet_create $block eco_clock_net_$count]
+        $new_net setSigType CLOCK
+        set master [$leaf_inst getMaster]
+        $inst setLocation [expr {$cx - [$master getWidth] / 2}] [expr {$cy - [$master getHeight] / 2}]
+        $inst setPlacementStatus PLACED
+        [$inst findITerm [[$input getMTerm] getName]] connect [$input getNet]
+        [$inst findITerm Y] connect $new_net
+        puts "eco: [llength $pins] clock pins of $net move to eco_clock_$count, a copy of $leaf on [[$input getNet] getName]: no leaf within $match ps is nearer"
+    }
+    foreach pin $pins {
+        set iterm [$block findITerm [get_full_name $pin]]
+        $iterm disconnect
+        $iterm connect $new_net
+    }
+    return [list $net [$new_net getName]]
+}
+
+# SRAMs whose read paths miss setup at a slow scene, with the worst slack:
+# {instance slack}
+proc macro_setup_misses {} {
+    set misses {}
+    foreach scene [get_scenes *_slow] {
+        foreach path [find_timing_paths -path_delay max -scenes $scene -group_path_count 1000 \
+                          -endpoint_path_count 1 -slack_max 0] {
+            set start [get_property $path startpoint]
+            if {![is_macro_pin $start]} {
+                continue
+            }
+            set inst [get_full_name [get_cells -of_objects $start]]
+            set slack [get_property $path slack]
+            if {![dict exists $misses $inst] || $slack < [dict get $misses $inst]} {
+                dict set misses $inst $slack
+            }
+        }
+    }
+    return $misses
+}
+
+# Moves an SRAM's clock pin to an earlier tree net of the same origin, a
+# leaf or a level above one, whose driver stands within
+# eco_macro_reach um of the pin, the latest one that wins its read paths'
+# miss and eco_macro_gain ps more, and none that is over eco_macro_window ps
+# earlier still. Its write inputs have setup to spare,
+# and the hold rounds that follow pad any of them that then miss hold.
+# Returns the names of the nets touched.
+proc move_macro_clock {name slack leaves} {
+    set block [ord::get_db_block]
+    set inst [$block findInst $name]
+    set clock_pin ""
+    foreach pin $::sram_clock_pins {
+        set iterm [$inst findITerm $pin]
+        if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+            set clock_pin $iterm
+            break
+        }
+    }
+    if {$clock_pin eq ""} {
+        puts "eco: $name misses setup by [format %.1f $slack] ps and has no clock pin to move"
+        return {}
+    }
+    set net [$clock_pin getNet]
+    set driver [driver_of [get_pins $name/[[$clock_pin getMTerm] getName]]]
+    set leaf_inst [$block findInst [get_full_name [get_cells -of_objects $driver]]]
+    if {$leaf_inst eq "NULL" || ![is_tree_buffer $leaf_inst]} {
+        puts "eco: $name misses setup by [format %.1f $slack] ps, and its clock's driver is no tree buffer"
+        return {}
+    }
+    set origin [clock_origin $leaf_inst]
+    set late [get_property $driver arrival_max_rise]
+    set want [expr {$late + $slack - $::eco_macro_gain}]
+    lassign [$clock_pin getAvgXY] found x y
+    set best ""
+    foreach candidate $leaves {
+        lassign $candidate leaf cx cy cand_late cand_early cand_origin
+        if {$cand_origin ne $origin || $cand_late > $want || $cand_late < $want - $::eco_macro_window} {
+            continue
+        }
+        if {abs($cx - $x) + abs($cy - $y) > [dbu $::eco_macro_reach]} {
+            continue
+        }
+        if {$best eq "" || $cand_late > [lindex $best 1]} {
+            set best [list $leaf $cand_late]
+        }
+    }
+    if {$best eq ""} {
+        puts "eco: $name misses setup by [format %.1f $slack] ps; no leaf within $::eco_macro_reach um arrives between [format %.1f [expr {$want - $::eco_macro_window}]] and [format %.1f $want] ps"
+        return {}
+    }
+    lassign $best leaf arrival
+    set new_net [[[$block findInst $leaf] findITerm Y] getNet]
+    $clock_pin disconnect
+    $clock_pin connect $new_net
+    puts [format "eco: %s misses setup by %.1f ps: its clock moves from %s (%.1f ps) to %s (%.1f ps)" \
+        $name $slack [get_full_name [get_cells -of_objects $driver]] $late $leaf $arrival]
+    return [list [$net getName] [$new_net getName]]
+}
+
 # the net that a new buffer drives
 proc output_net {buffer} {
     set inst [[ord::get_db_block] findInst [get_full_name $buffer]]
@@ -154,7 +377,7 @@ proc output_net {buffer} {
 # touch and route again. Returns the number of cells inserted.
 proc eco_round {round} {
     global eco_clock_slew eco_signal_slew eco_hold_target eco_hold_setup_room
-    global eco_clock_cell eco_signal_cell eco_hold_cell build
+    global eco_clock_match eco_signal_cell eco_hold_cell build
     set block [ord::get_db_block]
     extract
     puts "eco: round $round"
@@ -162,28 +385,28 @@ proc eco_round {round} {
     set clocks [clock_misses $eco_clock_slew]
     set signals [signal_misses $eco_signal_slew]
     set holds [hold_misses $eco_hold_target]
-    puts "eco: round $round: [dict size $clocks] clock nets, [dict size $signals] signal nets, [dict size $holds] hold ends"
+    set macros [macro_setup_misses]
+    puts "eco: round $round: [dict size $clocks] clock nets, [dict size $signals] signal nets, [dict size $holds] hold ends, [dict size $macros] SRAMs short of setup"
     set before [eco_cells]
     set touched {}
     global_route -start_incremental
 
-    # clock pins: a buffer at the far sinks' centre, driving them
-    dict for {net pins} $clocks {
-        set sx 0
-        set sy 0
-        foreach pin $pins {
-            lassign [pin_xy $pin] x y
-            incr sx $x
-            incr sy $y
-            puts "eco: clock pin [get_full_name $pin] [format %.1f [pin_slew $pin]] ps"
+    # clock pins: onto a nearer leaf of the same arrival
+    set rehung 0
+    if {[dict size $clocks] > 0 || [dict size $macros] > 0} {
+        set leaves [clock_leaves]
+        dict for {name slack} $macros {
+            set nets [move_macro_clock $name $slack $leaves]
+            if {[llength $nets] > 0} {
+                lappend touched {*}$nets
+                incr rehung
+            }
         }
-        set n [llength $pins]
-        set at [list [microns [expr {$sx / $n}]] [microns [expr {$sy / $n}]]]
-        set buffer [insert_buffer -buffer_cell $eco_clock_cell -load_pins $pins -location $at \
-                        -buffer_name eco_clock -net_name eco_clock]
-        set out [output_net $buffer]
-        $out setSigType CLOCK
-        lappend touched $net [$out getName]
+        dict for {net pins} $clocks {
+            lappend touched {*}[rehang_clock_pins $net $pins $leaves $eco_clock_match]
+            incr rehung [llength $pins]
+        }
+        global_connect
     }
 
     # signal inputs: a buffer halfway between the driver and the pins' centre
@@ -229,8 +452,8 @@ proc eco_round {round} {
             lappend added $name
         }
     }
-    puts "eco: round $round: [llength $added] cells added"
-    if {[llength $added] == 0} {
+    puts "eco: round $round: [llength $added] cells added, $rehung clock pins moved"
+    if {[llength $added] == 0 && $rehung == 0} {
         global_route -end_incremental
         return 0
     }
@@ -272,12 +495,13 @@ proc eco_round {round} {
     puts "eco: round $round: [llength $touched] nets routed again"
     global_route -end_incremental
     detailed_route -output_drc $build/11_eco_drc.rpt -droute_end_iter 64 -verbose 1
-    return [llength $added]
+    return [expr {[llength $added] + $rehung}]
 }
 
 set ::clock_tree_built 1
 load_checkpoint 11_detail_route modes
 set_routing_layers -signal $signal_layers -clock $clock_layers
+
 
 # Rounds until one finds nothing to mend: rerouting moves other wires too, so
 # a round can leave new misses for the next.
