@@ -1,8 +1,13 @@
 # slc_bank layout settings, in its R0 view (the spine edge is east)
 
-# outline, from the first synthesis: cells, scan flops and taps take 15,673 um2
-# and the SRAMs 31,973 um2, so the core is 47,646 / 0.62 = 76,850 um2, which
-# is 329.84 x 231.84 um inside a 1.08 um margin (1.42:1)
+# Outline, from the first synthesis: cells, scan flops and taps take 15,673
+# um2 and the SRAMs 31,973 um2, so the core is 47,646 / 0.62 = 76,850 um2,
+# which is 329.84 x 231.84 um inside a 1.08 um margin (1.42:1). The routed
+# bank's cells and taps later came to about 19,200 um2 with the three-entry
+# out queues, 67% of this core. A core 8 um taller left the foot of a south
+# data pair's channel short of tracks (global routing at 141%, run 029), and
+# one 8 um wider left the south SRAMs' read paths 40 ps short, which the
+# routed ECO could not win back (run 030), so the outline stays.
 set die_width 332.0
 set die_height 234.0
 set core_margin 1.08
