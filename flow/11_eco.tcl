@@ -298,6 +298,10 @@ proc macro_setup_misses {} {
                 continue
             }
             set inst [get_full_name [get_cells -of_objects $start]]
+            # SRAMs only: a hardened block's clock is balanced on its own
+            if {![regexp $::sram_masters [get_property [get_cells $inst] ref_name]]} {
+                continue
+            }
             set slack [get_property $path slack]
             if {![dict exists $misses $inst] || $slack < [dict get $misses $inst]} {
                 dict set misses $inst $slack
