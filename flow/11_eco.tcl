@@ -21,7 +21,15 @@
 #     buffer halfway along their wire from the driver;
 #   - a data input under eco_hold_target at a fast scene gets a delay buffer
 #     in front of it, where setup leaves it at least eco_hold_setup_room in
-#     every scene.
+#     every scene;
+#   - a net held as built (the scan enable tree) whose inputs are over
+#     eco_signal_slew keeps its wire and loads, and its driver takes the
+#     smallest larger size of its kind that brings them under the target
+#     while their hold stays at eco_hold_target or more in every scene. The
+#     repair at placement had left one leaf of the top's tree of run 032 a
+#     BUFx2, and BUFx2 wire-length buffers on four of its nets, whose routed
+#     wires took 24 enable pins to 337 ps and four to 536 ps, against the
+#     320 ps limit.
 # The new cells are legalised with every other cell locked, the wires of the
 # nets that they touch are removed, and the router connects them again. The
 # rounds end when one finds nothing to mend, or after eco_rounds.
@@ -45,6 +53,9 @@ set eco_hold_setup_room 40
 set eco_clock_match 10
 set eco_signal_cell BUFx6f_ASAP7_75t_SL
 set eco_hold_cell BUFx2_ASAP7_75t_R
+# sizes that a held net's driver may take, smallest first, in its own
+# threshold voltage
+set eco_held_sizes {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12}
 set eco_rounds 6
 # SRAM clocks moved for their read paths: the reach in um, and the setup
 # won beyond the miss in ps
@@ -121,14 +132,73 @@ proc signal_misses {target} {
         if {[is_clock_net $pin] || [llength [driver_of $pin]] != 1} {
             continue
         }
+        set net [get_full_name [get_nets -of_objects $pin]]
         if {[is_held_net $pin]} {
-            puts "eco: signal pin [get_full_name $pin] [format %.1f [pin_slew $pin]] ps left: its net is held as built"
+            dict lappend ::held_slews $net $pin
             continue
         }
-        set net [get_full_name [get_nets -of_objects $pin]]
         dict lappend misses $net $pin
     }
     return $misses
+}
+
+# the worst slew and the worst hold slack over every scene of a net's inputs
+proc held_net_state {pins} {
+    set slew 0
+    set hold ""
+    foreach pin $pins {
+        set slew [expr {max($slew, [pin_slew $pin])}]
+        set slack [get_property $pin slack_min]
+        if {$slack ne "" && ($hold eq "" || $slack < $hold)} {
+            set hold $slack
+        }
+    }
+    return [list $slew $hold]
+}
+
+# A held net over the slew target: its driver takes the smallest larger size
+# of its kind that brings the inputs under the target with their hold kept,
+# or stays as it is. Returns the driver's name when it was changed.
+proc size_held_driver {net pins} {
+    global eco_signal_slew eco_hold_target eco_held_sizes
+    set db [ord::get_db]
+    set inst [[ord::get_db_block] findInst [get_full_name [get_cells -of_objects [driver_of [lindex $pins 0]]]]]
+    set master [$inst getMaster]
+    set name [$master getName]
+    lassign [held_net_state $pins] slew hold
+    if {![regexp {^([A-Za-z0-9]+)(_ASAP7_75t_\w+)$} $name -> size vt] || [set at [lsearch -exact $eco_held_sizes $size]] < 0} {
+        puts "eco: held net $net [format %.1f $slew] ps left: its driver $name has no larger size listed"
+        return ""
+    }
+    # the tree's cells are held too: the hold is lifted for the change alone
+    set held [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    foreach larger [lrange $eco_held_sizes [expr {$at + 1}] end] {
+        set candidate [$db findMaster $larger$vt]
+        if {$candidate eq "NULL"} {
+            continue
+        }
+        $inst swapMaster $candidate
+        lassign [held_net_state $pins] new_slew new_hold
+        # hold stays at the target, or where it was already under it, no lower
+        if {$new_hold ne "" && $new_hold < $eco_hold_target && ($hold eq "" || $new_hold < $hold)} {
+            break
+        }
+        if {$new_slew <= $eco_signal_slew} {
+            puts [format "eco: held net %s: driver %s %s to %s, inputs %.1f to %.1f ps, hold %.1f ps" \
+                $net [$inst getName] $name [$candidate getName] $slew $new_slew $new_hold]
+            $inst setDoNotTouch $held
+            return [$inst getName]
+        }
+    }
+    $inst swapMaster $master
+    $inst setDoNotTouch $held
+    puts [format "eco: held net %s, %d inputs up to %.1f ps (hold %s ps) left: no size of %s meets the target with hold kept" \
+        $net [llength $pins] $slew [expr {$hold eq "" ? "none" : [format %.1f $hold]}] $name]
+    foreach pin $pins {
+        puts "eco: held net $net input [get_full_name $pin] [format %.1f [pin_slew $pin]] ps"
+    }
+    return ""
 }
 
 # data inputs of registers and macros whose hold slack at a fast scene is
@@ -387,10 +457,12 @@ proc eco_round {round} {
     puts "eco: round $round"
     report_scenes
     set clocks [clock_misses $eco_clock_slew]
+    set ::held_slews {}
     set signals [signal_misses $eco_signal_slew]
+    set held_slews $::held_slews
     set holds [hold_misses $eco_hold_target]
     set macros [macro_setup_misses]
-    puts "eco: round $round: [dict size $clocks] clock nets, [dict size $signals] signal nets, [dict size $holds] hold ends, [dict size $macros] SRAMs short of setup"
+    puts "eco: round $round: [dict size $clocks] clock nets, [dict size $signals] signal nets, [dict size $held_slews] held nets, [dict size $holds] hold ends, [dict size $macros] SRAMs short of setup"
     set before [eco_cells]
     set touched {}
     global_route -start_incremental
@@ -450,13 +522,23 @@ proc eco_round {round} {
         lappend touched $net [[output_net $buffer] getName]
     }
 
+    # held nets: a larger driver, placed again with the new cells
+    set resized {}
+    dict for {net pins} $held_slews {
+        set driver [size_held_driver $net $pins]
+        if {$driver ne ""} {
+            lappend resized $driver
+        }
+    }
+
     set added {}
     foreach name [eco_cells] {
         if {$name ni $before} {
             lappend added $name
         }
     }
-    puts "eco: round $round: [llength $added] cells added, $rehung clock pins moved"
+    puts "eco: round $round: [llength $added] cells added, [llength $resized] held drivers resized, $rehung clock pins moved"
+    set added [concat $added $resized]
     if {[llength $added] == 0 && $rehung == 0} {
         global_route -end_incremental
         return 0
@@ -525,9 +607,15 @@ extract
 puts "eco: after [llength [eco_cells]] cells in [expr {min($round, $eco_rounds)}] rounds"
 report_scenes
 set clocks [clock_misses $eco_clock_slew]
+set ::held_slews {}
 set signals [signal_misses $eco_signal_slew]
 set holds [hold_misses 0]
-puts "eco: left [dict size $clocks] clock nets over $eco_clock_slew ps, [dict size $signals] signal nets over $eco_signal_slew ps, [dict size $holds] ends under 0 ps hold"
+puts "eco: left [dict size $clocks] clock nets over $eco_clock_slew ps, [dict size $signals] signal nets over $eco_signal_slew ps, [dict size $::held_slews] held nets over $eco_signal_slew ps, [dict size $holds] ends under 0 ps hold"
+dict for {net pins} $::held_slews {
+    foreach pin $pins {
+        puts "eco: left held net pin [get_full_name $pin] [format %.1f [pin_slew $pin]] ps"
+    }
+}
 dict for {net pins} $clocks {
     foreach pin $pins {
         puts "eco: left clock pin [get_full_name $pin] [format %.1f [pin_slew $pin]] ps"
