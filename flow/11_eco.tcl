@@ -22,6 +22,10 @@
 #   - a data input under eco_hold_target at a fast scene gets a delay buffer
 #     in front of it, where setup leaves it at least eco_hold_setup_room in
 #     every scene;
+#   - a port whose net meets no buffer gets a buffer at its pin: the setup
+#     repair of the detailed placement stage may take out the
+#     buffer that each port got after global placement, as it took out that
+#     of the bank's input out_ready in run 031, which then met an OR2 gate;
 #   - a net held as built (the scan enable tree) whose inputs are over
 #     eco_signal_slew keeps its wire and loads, and its driver takes the
 #     smallest larger size of its kind that brings them under the target
@@ -199,6 +203,34 @@ proc size_held_driver {net pins} {
         puts "eco: held net $net input [get_full_name $pin] [format %.1f [pin_slew $pin]] ps"
     }
     return ""
+}
+
+# Signal ports whose net meets no buffer at all, by net name: the clocks, the
+# nets held as built (the case ports' own buffers) and tied ports are left out
+proc unbuffered_ports {} {
+    set found {}
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        set net [$bterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$net isDoNotTouch]} {
+            continue
+        }
+        set buffered 0
+        set tied 0
+        set cells 0
+        foreach iterm [$net getITerms] {
+            set master [[$iterm getInst] getMaster]
+            incr cells
+            if {[string match TIE* [$master getName]]} {
+                set tied 1
+            } elseif {![$master isBlock] && [regexp {^(BUF|HB)} [$master getName]]} {
+                set buffered 1
+            }
+        }
+        if {$cells > 0 && !$buffered && !$tied} {
+            dict set found [$net getName] [$bterm getName]
+        }
+    }
+    return $found
 }
 
 # data inputs of registers and macros whose hold slack at a fast scene is
@@ -462,7 +494,8 @@ proc eco_round {round} {
     set held_slews $::held_slews
     set holds [hold_misses $eco_hold_target]
     set macros [macro_setup_misses]
-    puts "eco: round $round: [dict size $clocks] clock nets, [dict size $signals] signal nets, [dict size $held_slews] held nets, [dict size $holds] hold ends, [dict size $macros] SRAMs short of setup"
+    set ports [unbuffered_ports]
+    puts "eco: round $round: [dict size $clocks] clock nets, [dict size $signals] signal nets, [dict size $held_slews] held nets, [dict size $holds] hold ends, [dict size $macros] SRAMs short of setup, [dict size $ports] ports without a buffer"
     set before [eco_cells]
     set touched {}
     global_route -start_incremental
@@ -500,6 +533,16 @@ proc eco_round {round} {
         set at [list [microns [expr {($dx + $sx / $n) / 2}]] [microns [expr {($dy + $sy / $n) / 2}]]]
         set buffer [insert_buffer -buffer_cell $eco_signal_cell -load_pins $pins -location $at \
                         -buffer_name eco_slew -net_name eco_slew]
+        lappend touched $net [[output_net $buffer] getName]
+    }
+
+    # ports: a buffer at the pin, between it and all that its net meets
+    dict for {net port} $ports {
+        set box [[[ord::get_db_block] findBTerm $port] getBBox]
+        set at [list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] [microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+        set buffer [insert_buffer -buffer_cell $::port_buffer -net $net -location $at \
+                        -buffer_name eco_port -net_name eco_port]
+        puts "eco: port $port: buffer [get_full_name $buffer] at its pin"
         lappend touched $net [[output_net $buffer] getName]
     }
 
@@ -610,7 +653,11 @@ set clocks [clock_misses $eco_clock_slew]
 set ::held_slews {}
 set signals [signal_misses $eco_signal_slew]
 set holds [hold_misses 0]
-puts "eco: left [dict size $clocks] clock nets over $eco_clock_slew ps, [dict size $signals] signal nets over $eco_signal_slew ps, [dict size $::held_slews] held nets over $eco_signal_slew ps, [dict size $holds] ends under 0 ps hold"
+set ports [unbuffered_ports]
+puts "eco: left [dict size $clocks] clock nets over $eco_clock_slew ps, [dict size $signals] signal nets over $eco_signal_slew ps, [dict size $::held_slews] held nets over $eco_signal_slew ps, [dict size $holds] ends under 0 ps hold, [dict size $ports] ports without a buffer"
+dict for {net port} $ports {
+    puts "eco: left port $port without a buffer"
+}
 dict for {net pins} $::held_slews {
     foreach pin $pins {
         puts "eco: left held net pin [get_full_name $pin] [format %.1f [pin_slew $pin]] ps"
