@@ -722,7 +722,7 @@ if {[info exists hold_padded_pins]} {
 }
 
 repair_timing -setup
-repair_hold $hold_margin
+repair_timing -hold -hold_margin $hold_margin
 legalize_outside_channels
 check_placement -verbose
 

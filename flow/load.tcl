@@ -81,26 +81,6 @@ proc reload_modes {} {
     set_mode [lindex $::env(MODES) 0]
 }
 
-# Hold repair. Where the level's settings name hold_cells, the repair takes
-# its delay cells from them alone. Hold delay is sized at the fast corner and
-# paid at the slow one, where the setup of the same path is timed: at their
-# smallest load the kit's SLVT delay cells take about 1.8 times their fast
-# delay at the slow corner, and its RVT buffers, which the repair picks
-# otherwise, about 2.1 times; the SLVT delay cell HB4xp67 gives a picosecond
-# of fast delay for 0.0037 um2 of area, an RVT BUFx4 for 0.0055 um2 (the
-# kit's Liberty tables, smallest load and input slew).
-proc repair_hold {margin} {
-    if {![info exists ::hold_cells] || ![llength $::hold_cells]} {
-        repair_timing -hold -hold_margin $margin
-        return
-    }
-    set_dont_use [get_lib_cells {BUF* HB*}]
-    unset_dont_use [get_lib_cells $::hold_cells]
-    repair_timing -hold -hold_margin $margin
-    unset_dont_use [get_lib_cells {BUF* HB*}]
-    set_dont_use $::env(LAYOUT_DONT_USE)
-}
-
 proc load_checkpoint {name {timing single}} {
     load_libraries
     read_db $::build/$name.odb

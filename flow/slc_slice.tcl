@@ -197,10 +197,6 @@ set hold_pad_rounds 6
 # estimate read -58.0 ps, and shift hold -9.0 ps at the fast corner.
 set hold_margin 10
 set setup_margin 40
-# delay cells of hold repair (see repair_hold): the mesh and fill inputs take
-# their hold delay at the fast corner in capture mode and pay it in func
-# setup at the slow corner
-set hold_cells {HB2xp67_ASAP7_75t_SL HB3xp67_ASAP7_75t_SL HB4xp67_ASAP7_75t_SL}
 # clock pins' slew at the slow corner on global route parasitics, in ps: the
 # typical corner's limit is 60 ps, about 0.7 of the slow corner's slew
 set clock_slew_target 70
