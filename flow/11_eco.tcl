@@ -22,6 +22,13 @@
 #   - a data input under eco_hold_target at a fast scene gets a delay buffer
 #     in front of it, where setup leaves it at least eco_hold_setup_room in
 #     every scene;
+#   - a register on a port's path whose clock arrives over eco_port_skew from
+#     the mean of all the registers of its clock at the slow corner moves to
+#     the nearest tree net of the same origin that brings it within
+#     eco_port_match of that mean at both corners: sign-off holds port
+#     registers within 5% of the period of their mean (45 ps at the core
+#     clock), and on the bank of run 031 a late leaf clocked
+#     u_intake.cmd_credit 48.8 ps after it;
 #   - a port whose net meets no buffer gets a buffer at its pin: the setup
 #     repair of the detailed placement stage may take out the
 #     buffer that each port got after global placement, as it took out that
@@ -61,6 +68,12 @@ set eco_hold_cell BUFx2_ASAP7_75t_R
 # threshold voltage
 set eco_held_sizes {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12}
 set eco_rounds 6
+# port registers: the skew from their mean that moves one, the distance from
+# that mean (late at the slow corner, early at the fast one) that a new tree
+# net must bring it within, both in ps, and the reach of that net in um
+set eco_port_skew 35
+set eco_port_match 20
+set eco_port_reach 60
 # SRAM clocks moved for their read paths: the reach in um, and the setup
 # won beyond the miss in ps
 set eco_macro_reach 60
@@ -203,6 +216,142 @@ proc size_held_driver {net pins} {
         puts "eco: held net $net input [get_full_name $pin] [format %.1f [pin_slew $pin]] ps"
     }
     return ""
+}
+
+# The clock tree's root for a leaf buffer, through clock gates
+proc clock_root {inst} {
+    set block [ord::get_db_block]
+    for {set depth 0} {$depth < 8} {incr depth} {
+        set name [lindex [clock_origin $inst] 0]
+        set gate [$block findInst $name]
+        if {$gate eq "NULL" || [$gate findITerm CLK] eq "NULL" || [[$gate findITerm CLK] getNet] eq "NULL"} {
+            return $name
+        }
+        set driver ""
+        foreach iterm [[[$gate findITerm CLK] getNet] getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq ""} {
+            return [[[$gate findITerm CLK] getNet] getName]
+        }
+        set inst $driver
+    }
+    return $name
+}
+
+# Flip-flops' clock pins driven by the tree, as {root {pin late early}...},
+# with the late arrival at the slow corner and the early one at the fast one
+proc register_clocks {} {
+    set block [ord::get_db_block]
+    set found {}
+    foreach inst [$block getInsts] {
+        if {![regexp {^(DFF|SDF)} [[$inst getMaster] getName]]} {
+            continue
+        }
+        set iterm [$inst findITerm CLK]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+            continue
+        }
+        set driver ""
+        foreach other [[$iterm getNet] getITerms] {
+            if {[$other isOutputSignal]} {
+                set driver [$other getInst]
+            }
+        }
+        if {$driver eq "" || ![is_tree_buffer $driver]} {
+            continue
+        }
+        set pin [get_pins [$inst getName]/CLK]
+        set late [get_property $pin arrival_max_rise]
+        set early [get_property $pin arrival_min_rise]
+        if {$late eq "" || $early eq ""} {
+            continue
+        }
+        dict lappend found [clock_root $driver] [list [$inst getName] $late $early]
+    }
+    return $found
+}
+
+# Registers on the ports' paths over eco_port_skew from the mean of all the
+# registers of their clock, as {clock pin name} {mean late, mean early}
+proc port_skew_misses {} {
+    set cells {}
+    foreach pin [concat [get_fanout -from [all_inputs -no_clocks] -endpoints_only -flat] \
+                     [get_fanin -to [all_outputs] -startpoints_only -flat]] {
+        if {![get_property $pin is_port]} {
+            dict set cells [get_full_name [get_cells -of_objects $pin]] 1
+        }
+    }
+    set misses {}
+    dict for {root registers} [register_clocks] {
+        set late 0.0
+        set early 0.0
+        foreach register $registers {
+            set late [expr {$late + [lindex $register 1]}]
+            set early [expr {$early + [lindex $register 2]}]
+        }
+        set late [expr {$late / [llength $registers]}]
+        set early [expr {$early / [llength $registers]}]
+        foreach register $registers {
+            lassign $register name pin_late pin_early
+            if {[dict exists $cells $name] && abs($pin_late - $late) > $::eco_port_skew} {
+                dict set misses $name/CLK [list $late $early]
+            }
+        }
+    }
+    return $misses
+}
+
+# Moves a port register's clock pin to the nearest tree net of its origin
+# within eco_port_reach whose driver, with the pin's own wire delay, brings
+# it within eco_port_match of the means. Returns the nets touched.
+proc move_port_register {name means leaves} {
+    set block [ord::get_db_block]
+    lassign $means want_late want_early
+    set pin [get_pins $name]
+    set iterm [$block findITerm $name]
+    set net [$iterm getNet]
+    set driver [driver_of $pin]
+    set leaf_inst [$block findInst [get_full_name [get_cells -of_objects $driver]]]
+    set origin [clock_origin $leaf_inst]
+    set late [get_property $pin arrival_max_rise]
+    set early [get_property $pin arrival_min_rise]
+    # the pin's own wire, from its driver's output
+    set wire_late [expr {$late - [get_property $driver arrival_max_rise]}]
+    set wire_early [expr {$early - [get_property $driver arrival_min_rise]}]
+    lassign [$iterm getAvgXY] found x y
+    set best ""
+    foreach candidate $leaves {
+        lassign $candidate leaf cx cy cand_late cand_early cand_origin
+        if {$cand_origin ne $origin || $leaf eq [$leaf_inst getName]} {
+            continue
+        }
+        if {abs($cand_late + $wire_late - $want_late) > $::eco_port_match
+            || abs($cand_early + $wire_early - $want_early) > $::eco_port_match} {
+            continue
+        }
+        set distance [expr {abs($cx - $x) + abs($cy - $y)}]
+        if {$distance > [dbu $::eco_port_reach]} {
+            continue
+        }
+        if {$best eq "" || $distance < [lindex $best 1]} {
+            set best [list $leaf $distance $cand_late]
+        }
+    }
+    if {$best eq ""} {
+        puts [format "eco: port register %s at %.1f ps against a mean of %.1f ps left: no tree net within %s um comes within %s ps of the mean" \
+            $name $late $want_late $::eco_port_reach $::eco_port_match]
+        return {}
+    }
+    lassign $best leaf distance arrival
+    set new_net [[[$block findInst $leaf] findITerm Y] getNet]
+    $iterm disconnect
+    $iterm connect $new_net
+    puts [format "eco: port register %s at %.1f ps against a mean of %.1f ps moves from %s to %s (%.1f ps), %.1f um away" \
+        $name $late $want_late [$leaf_inst getName] $leaf $arrival [microns $distance]]
+    return [list [$net getName] [$new_net getName]]
 }
 
 # Signal ports whose net meets no buffer at all, by net name: the clocks, the
@@ -495,15 +644,23 @@ proc eco_round {round} {
     set holds [hold_misses $eco_hold_target]
     set macros [macro_setup_misses]
     set ports [unbuffered_ports]
-    puts "eco: round $round: [dict size $clocks] clock nets, [dict size $signals] signal nets, [dict size $held_slews] held nets, [dict size $holds] hold ends, [dict size $macros] SRAMs short of setup, [dict size $ports] ports without a buffer"
+    set skews [port_skew_misses]
+    puts "eco: round $round: [dict size $clocks] clock nets, [dict size $signals] signal nets, [dict size $held_slews] held nets, [dict size $holds] hold ends, [dict size $macros] SRAMs short of setup, [dict size $ports] ports without a buffer, [dict size $skews] port registers off their mean"
     set before [eco_cells]
     set touched {}
     global_route -start_incremental
 
     # clock pins: onto a nearer leaf of the same arrival
     set rehung 0
-    if {[dict size $clocks] > 0 || [dict size $macros] > 0} {
+    if {[dict size $clocks] > 0 || [dict size $macros] > 0 || [dict size $skews] > 0} {
         set leaves [clock_leaves]
+        dict for {name means} $skews {
+            set nets [move_port_register $name $means $leaves]
+            if {[llength $nets] > 0} {
+                lappend touched {*}$nets
+                incr rehung
+            }
+        }
         dict for {name slack} $macros {
             set nets [move_macro_clock $name $slack $leaves]
             if {[llength $nets] > 0} {
@@ -654,7 +811,11 @@ set ::held_slews {}
 set signals [signal_misses $eco_signal_slew]
 set holds [hold_misses 0]
 set ports [unbuffered_ports]
-puts "eco: left [dict size $clocks] clock nets over $eco_clock_slew ps, [dict size $signals] signal nets over $eco_signal_slew ps, [dict size $::held_slews] held nets over $eco_signal_slew ps, [dict size $holds] ends under 0 ps hold, [dict size $ports] ports without a buffer"
+set skews [port_skew_misses]
+puts "eco: left [dict size $clocks] clock nets over $eco_clock_slew ps, [dict size $signals] signal nets over $eco_signal_slew ps, [dict size $::held_slews] held nets over $eco_signal_slew ps, [dict size $holds] ends under 0 ps hold, [dict size $ports] ports without a buffer, [dict size $skews] port registers over $eco_port_skew ps from their mean"
+dict for {name means} $skews {
+    puts "eco: left port register $name [format %.1f [get_property [get_pins $name] arrival_max_rise]] ps against a mean of [format %.1f [lindex $means 0]] ps"
+}
 dict for {net port} $ports {
     puts "eco: left port $port without a buffer"
 }
