@@ -36,7 +36,8 @@
 #   - a net held as built (the scan enable tree) whose inputs are over
 #     eco_signal_slew keeps its wire and loads, and its driver takes the
 #     smallest larger size of its kind that brings them under the target
-#     while their hold stays at eco_hold_target or more in every scene. The
+#     while their hold stays at eco_hold_target or more in every scene, or,
+#     where no size serves, a buffer halfway to them, held as built too. The
 #     repair at placement had left one leaf of the top's tree of run 032 a
 #     BUFx2, and BUFx2 wire-length buffers on four of its nets, whose routed
 #     wires took 24 enable pins to 337 ps and four to 536 ps, against the
@@ -722,13 +723,36 @@ proc eco_round {round} {
         lappend touched $net [[output_net $buffer] getName]
     }
 
-    # held nets: a larger driver, placed again with the new cells
+    # held nets: a larger driver, placed again with the new cells; where no
+    # size serves, a buffer halfway to the inputs, as on other nets, which
+    # is held as built too
     set resized {}
     dict for {net pins} $held_slews {
         set driver [size_held_driver $net $pins]
         if {$driver ne ""} {
             lappend resized $driver
+            continue
         }
+        set held_net [$block findNet $net]
+        $held_net setDoNotTouch 0
+        lassign [pin_xy [driver_of [lindex $pins 0]]] dx dy
+        set sx 0
+        set sy 0
+        foreach pin $pins {
+            lassign [pin_xy $pin] x y
+            incr sx $x
+            incr sy $y
+        }
+        set n [llength $pins]
+        set at [list [microns [expr {($dx + $sx / $n) / 2}]] [microns [expr {($dy + $sy / $n) / 2}]]]
+        set buffer [insert_buffer -buffer_cell $eco_signal_cell -load_pins $pins -location $at \
+                        -buffer_name eco_slew -net_name eco_slew]
+        set inst [$block findInst [get_full_name $buffer]]
+        $held_net setDoNotTouch 1
+        $inst setDoNotTouch 1
+        [output_net $buffer] setDoNotTouch 1
+        puts "eco: held net $net: buffer [$inst getName] before its [llength $pins] inputs"
+        lappend touched $net [[output_net $buffer] getName]
     }
 
     set added {}
