@@ -352,6 +352,87 @@ tracks in the congestion estimate, and DRC counts the router's violations.
      - not read
      - 0
      - 18,684
+   * - 029
+     - bank
+     - global route (8 um taller core)
+     - not read
+     - not read
+     - not read
+     - 141% at the foot of a data pair's channel
+     - not routed
+     - not read
+   * - 030
+     - bank
+     - GDS, ECO stage (8 um wider core)
+     - -37.9
+     - not read
+     - -13.4 (slow)
+     - not read
+     - 0
+     - not read
+   * - 031
+     - bank
+     - GDS (timing on extracted wires), ECO stage
+     - +9.0
+     - 0
+     - +5.7 (fast)
+     - not read
+     - 0
+     - 18,801
+   * - 032
+     - top
+     - GDS (timing on extracted wires), ECO stage
+     - -139.8
+     - -68.4
+     - -1.7 (capture, slow)
+     - not read
+     - 0
+     - 19,004
+   * - 033
+     - top
+     - ECO stage, stopped by the memory limit (SLVT hold cells)
+     - -115.8 (global route)
+     - -25.4
+     - -38.3 (capture, fast)
+     - not read
+     - not routed to the end
+     - not read
+   * - 034
+     - bank
+     - GDS (timing on extracted wires), ECO stage
+     - +10.0
+     - 0
+     - +5.7 (fast)
+     - not read
+     - 0
+     - 18,803
+   * - 034
+     - top
+     - GDS (timing on extracted wires), ECO stage
+     - -99.3
+     - -137.0
+     - -1.4 (capture, fast)
+     - not read
+     - 0
+     - 19,151
+   * - 035
+     - bank
+     - GDS (timing on extracted wires), ECO stage
+     - +10.0
+     - 0
+     - +5.7 (fast)
+     - not read
+     - 0
+     - 18,803
+   * - 035
+     - top
+     - GDS (timing on extracted wires), ECO stage
+     - -109.8
+     - -61.4
+     - +3.0 (capture, fast)
+     - not read
+     - 0
+     - 19,197
 
 The models, the bench and the netlist simulations are described with their
 figures in the verification plan. The records, one file each in this folder,
@@ -372,3 +453,4 @@ named by their number:
 - 013: Clock slew, scan enable placement and the test modes' input budgets (runs 016 to 021)
 - 014: Bank and sub-bank rates, one error per arming, poison through memory, and the flow gate by scene (runs 022 to 027)
 - 015: Routed ECO stage, and the sign-off runs of runs 026 and 028
+- 016: Figures after the repairs (runs 029 to 035)

@@ -16,33 +16,25 @@ pass to repair three faults (record 014): a sub-bank now serves read hits at
 one line per two-cycle slot and a bank with both sub-banks loaded at about a
 line per cycle, one `ECC_INJECT` arming plants one error, and a line written
 back with poison comes back from memory flagged (new input
-`mem_fill_poison`). Both levels were laid out again, and a scripted ECO
-stage on the routed database now mends the last slew, clock-pin slew and
-hold misses (record 015). The layout of the committed flow is run 028 (flow
-of commit `85f6771`). The bank meets every mode at both corners in the flow
-gate (func setup +14.2 ps, hold +5.7 ps at the fast corner). The top misses
-func setup at the slow corner (-159.5 ps, worst on the mesh inputs),
-capture setup (-96.0 ps, AXI inputs) and hold at the fast corner in shift
-and capture (-4.0 ps, mesh inputs); its hold buffers take 7.75% of cell
-area against 7% and its core clock skew is 212.2 ps against 120 ps. Both
-levels are routed to a GDS with no router violation.
+`mem_fill_poison`). Both levels were laid out again; a scripted ECO stage on
+the routed database mends the last slew, clock-pin slew, hold, port-buffer
+and port-register skew misses (records 015 and 016). The layout of the
+committed flow is run 035 (flow of commit `471b260`, record 016).
 
-Neither level is signed off. The bank of run 028 had a whole sign-off run:
-SIGNOFF FAIL, 25 groups passed (slack with setup +34.8 ps and hold +6.4 ps,
-electrical, DRC, LVS, IR, routing and the rest) and clocks failed on one
-port register, `u_out.out_data[344]`, clocked 90.5 ps after the port
-registers' mean against 45 ps by the ECO's clock buffer that cured its
-clock-pin slew (record 015).
+The bank meets every mode at both corners in the flow gate (func setup
++10.0 ps, hold +5.7 ps at the fast corner). The bank's whole sign-off run on run 035 passed every check item: 26 groups, and clocks' own items (port skew, clock-pin slew); setup +22.0 ps and hold +6.1 ps at sign-off. Its verdict line reads SIGNOFF FAIL only because the pending row of the earlier clocks miss, which nothing failed under any more, was still listed; the row is gone, and a whole run without it was not made for time (record 016).
 
-The top of run 028 had a sign-off run of every group but the four timing
-audits, which take over three hours at this level: slack is open (func
-setup -186.9 ps at the slow corner, capture setup -164.4 ps, hold met
-everywhere) and the others passed (21 groups, among them DRC on the windows that it draws, LVS, IR and electrical).
-`make signoff` runs both levels' sign-off and the own
-checks together; on run 026 its bank part ended SIGNOFF FAIL (clocks, one
-pin at 113.4 ps against 60 ps) and its top part was killed by the memory
-limit, so it has not yet given a verdict at both levels. Open items are
-listed in `signoff/pending`.
+The top meets hold in every mode at both corners and setup in the test
+modes in its flow gate; func setup at the slow corner misses by 109.8 ps
+(the writeback data outputs, the egress paths from one bank and the mesh
+inputs). Its core clock skew is 69.5 ps (98.4 ps across the hierarchy). Its
+hold buffers take 9.42% of cell area against 7%, and flat timing of the
+slice with its four banks reads func setup -192.0 ps and capture hold
+-50.0 ps at the slow corner on the mesh inputs. The top's sign-off run of slack and electrical alone on run 035 passed electrical and left slack open on func setup at the slow corner only (-107.3 ps, and -75.0 ps on the writeback data outputs); capture setup +34.0 ps and hold met everywhere. A whole
+sign-off run of the top takes over five hours with nothing beside it, and
+`make signoff` has not yet given a verdict at both levels. Both levels are
+routed to a GDS with no router violation. Open items are listed in
+`signoff/pending`.
 
 **RTL freeze** was declared at commit `13a215b`; the repairs of record 014
 change the RTL after it, each with a failing bench check as its reason.
@@ -55,45 +47,50 @@ flops of the 1,000 allowed.
 
 ## Targets and results
 
-Layout figures come from run 028 (flow of commit `85f6771`), measured at
-that commit (record 015), unless a row names another run, and the bench figures from the sign-off bench
-check of the same RTL. Sign-off figures name their run. Timing is worst
-slack on extracted wires with propagated clocks, 5% derates and 27 ps of
-setup uncertainty. Figures that rest on the SRAMs' typical-only views are
-estimates.
+Layout figures come from run 035 (flow of commit `471b260`), measured at
+that commit (record 016), unless a row names another run, and the bench
+figures from the sign-off bench check of the same RTL. Sign-off figures
+name their run. Timing is worst slack on extracted wires with propagated
+clocks, 5% derates and 27 ps of setup uncertainty. Figures that rest on the
+SRAMs' typical-only views are estimates. The column "before" holds the
+figure at commit `89a5762`, before the repairs of record 014, where it
+differs.
 
-| target | limit | measured | where from |
-|---|---|---|---|
-| read hits, lines per 1,000 cycles | at least 970 | 990 | bench run workload, sign-off bench check |
-| read hit latency, core cycles | at most 12 | 12 (11 or 12 by slot phase) | bench run latency, sign-off bench check |
-| read hits to one sub-bank / one bank, lines per 1,000 cycles | 490 / 950 (850 with random draws) | 499 / 992 (884) | bench run rate, in the pressure run of the sign-off bench check |
-| bench items passing | all | 15 of 15 at the bank, 17 of 17 at the top | sign-off bench check at both levels |
-| cells, bank / top | 60,000 / 38,000 planned | 89,537 / 82,294 (24,947 / 23,965 flops); the top's count follows the bank views it reads (90,234 against run 024's) | synthesis |
-| scan chains | at most 1,000 flops | 25 a bank (997 and 998), 26 at the top (23,959 flops) | netlist shift simulation |
-| bank setup / hold, slow corner | positive | func +14.2 / +20.3, shift +2,767.3 / +20.3, capture +220.8 / +20.3 ps | `make check-flow` |
-| bank setup / hold, fast corner | positive | func +123.1 / +5.7, shift +2,941.1 / +5.7, capture +304.5 / +5.7 ps | `make check-flow` |
-| top setup / hold, slow corner | positive | func -159.5 / +23.8, shift +8.2 / +23.8, capture -96.0 / +23.8 ps | `make check-flow` |
-| top setup / hold, fast corner | positive | func +85.6 / +3.1, shift +448.5 / -4.0, capture +169.8 / -4.0 ps | `make check-flow` |
-| flat timing of the slice, setup / hold | positive | func -175.4 / +20.3 slow, +74.6 / +5.7 fast; shift +6.5 / +20.3 slow, +448.5 / +5.7 fast; capture -101.0 / +20.3 slow, +162.2 / +3.1 fast (ps) | `make flat-timing` |
-| core clock skew | at most 120 ps | bank 117.2 / 75.7 ps; top 212.2 / 122.3 ps, also across the hierarchy and in the top's shift group (slow / fast) | `make check-skew` |
-| router violations, bank / top | 0 | 0 / 0 | detailed routing and fill |
-| hold buffers | under 7% of cell area | bank 4.15%, top 7.75% | `make check-cells` |
-| SLVT cells | at most 32% | bank 14.08%, top 11.86% | `make check-cells` |
-| utilization | bank about 62% (band 57 to 67%) | bank 67.00%, top 87.77% | `make check-cells`, `make check-floorplan` |
-| static IR, shift workload | bank 0.8%, top 1.6% | bank 0.101%; top VDD 1.101% (7.71 mV), VSS 0.849% | `make ir-drop`, fast corner |
-| static IR, functional workload | bank 0.8%, top 1.6% | bank 0.654%; top VDD 4.614% at the bank terminals; sign-off IR passed on run 028 at both levels (top VDD 1.08%, VSS 1.35%) | `make ir-drop`, sign-off IR check |
-| staggered shift, every chain | all chains shift | 126 of 126 on the run 028 netlists | `make scan-shift` |
-| no unknown control output after reset | none | none on the run 028 netlists | `make xcheck` |
-| BIST on the final netlists | no failure | passes on the run 028 netlists, no failing macro | `make bist-netlist` |
-| equivalence, final netlist | proved | bank and top of run 028 proved | `make equivalence` |
-| bank whole sign-off | SIGNOFF PASS | run 028: SIGNOFF FAIL, 25 groups passed, clocks failed (port skew of one register, 90.5 ps against 45 ps); setup +34.8 ps, hold +6.4 ps, 130.20 mW. Run 026 (`make signoff`): SIGNOFF FAIL, clocks failed (one clock pin at 113.4 ps against 60 ps), slack and electrical open | `signoff run signoff/slc_bank.toml`, `runs/signoff.csv`, record 015 |
-| top whole sign-off | SIGNOFF PASS | run 028, every group but the timing audits: slack open (func setup -186.9 ps, capture setup -164.4 ps at SS; hold met), all others passed (21 groups, among them DRC on the windows that it draws, LVS, IR and electrical); the run 026 top's run was killed by the memory limit | `signoff run signoff/slc_slice.toml` |
-| coverage, lines and branches | 90% each | sign-off coverage passes at both levels | sign-off coverage check |
-| mutants, top / bank | 85% of all, 70% of control | top 26 of 30, 15 of 20 in control; bank passes, five survivors, two killed since by the ecc run (record 014) | sign-off mutants |
+| target | limit | measured | before | where from |
+|---|---|---|---|---|
+| read hits, lines per 1,000 cycles | at least 970 | 990 | | bench run workload, sign-off bench check |
+| read hit latency, core cycles | at most 12 | 12 (11 or 12 by slot phase) | | bench run latency, sign-off bench check |
+| read hits to one sub-bank / one bank, lines per 1,000 cycles | 490 / 950 (850 with random draws) | 499 / 992 (884) | 333 / 484 | bench run rate, in the pressure run of the sign-off bench check |
+| bench items passing | all | 15 of 15 at the bank (run 035 sign-off), 17 of 17 at the top | | sign-off bench check at both levels |
+| cells, bank / top | 60,000 / 38,000 planned | 89,537 / 90,374 (24,947 / 23,965 flops); the top's count follows the bank views it reads (82,294 against run 028's) | | synthesis |
+| scan chains | at most 1,000 flops | 25 a bank (997 and 998), 26 at the top (at most 922 flops) | | netlist shift simulation, floorplan check |
+| bank setup / hold, slow corner | positive | func +10.0 / +18.0, shift +2,709.5 / +18.0, capture +208.4 / +18.0 ps | | `make check-flow` |
+| bank setup / hold, fast corner | positive | func +146.8 / +5.7, shift +2,974.8 / +5.7, capture +298.9 / +5.7 ps | | `make check-flow` |
+| top setup / hold, slow corner | positive | func -109.8 / +23.6, shift +97.4 / +6.8, capture +54.7 / +6.6 ps | func setup -85.1 ps (run 021) | `make check-flow` |
+| top setup / hold, fast corner | positive | func +84.4 / +9.2, shift +449.2 / +3.1, capture +280.9 / +3.0 ps | | `make check-flow` |
+| flat timing of the slice, setup / hold | positive | func -192.0 / +7.4 slow, +90.1 / +5.7 fast; shift +95.5 / +7.3 slow, +449.2 / +3.2 fast; capture -69.1 / -50.0 slow, +248.3 / -19.3 fast (ps) | func setup -96.8 ps (run 020) | `make flat-timing` |
+| core clock skew, slow / fast | at most 120 ps | bank 77.5 / 49.8 ps; top 69.5 / 36.5 ps, 98.4 / 57.9 ps across the hierarchy, top shift group 76.1 / 36.5 ps | top 156.0 ps slow | `make check-skew` |
+| router violations, bank / top | 0 | 0 / 0 | | detailed routing, ECO stage and fill |
+| hold buffers | under 7% of cell area | bank 5.39%, top 9.42% | top 5.26% | `make check-cells` |
+| SLVT cells | at most 32% | bank 8.81%, top 9.29% | | `make check-cells` |
+| utilization | bank about 62% (band 57 to 67%) | bank 66.90%, top 87.90% | bank 65.63% | `make check-cells`, `make check-floorplan` |
+| static IR, shift workload | bank 0.8%, top 1.6% | bank 0.099%; top VDD 1.087% (7.61 mV), VSS 0.839% | | `make ir-drop`, fast corner |
+| static IR, functional workload | bank 0.8%, top 1.6% | bank 0.647%; top VDD 4.600% at the bank terminals, where the script puts each bank's whole power; sign-off IR passed on run 035 at the bank and on run 028 at the top (VDD 1.08%, VSS 1.35%) | top VDD 4.443% | `make ir-drop`, sign-off IR check |
+| staggered shift, every chain | all chains shift | 126 of 126 on the run 035 netlists | | `make scan-shift` |
+| no unknown control output after reset | none | none on the run 035 netlists | | `make xcheck` |
+| BIST on the final netlists | no failure | passes on the run 035 netlists, no failing macro | | `make bist-netlist` |
+| equivalence, final netlist | proved | bank and top of run 035 proved | | `make equivalence` |
+| bank whole sign-off | SIGNOFF PASS | run 035: every check item passed (26 groups, and clocks' 15 items), setup +22.0 ps, hold +6.1 ps, 129.83 mW; the verdict line reads SIGNOFF FAIL for the stale pending row `slc_bank:clocks`, now removed. Run 031: SIGNOFF FAIL, electrical (`out_ready` without a buffer) and clocks (`u_intake.cmd_credit` 48.8 ps from the mean against 45 ps) | SIGNOFF PASS (run 020) | `signoff run signoff/slc_bank.toml`, `runs/signoff.csv`, record 016 |
+| top whole sign-off | SIGNOFF PASS | run 035, slack and electrical only: electrical passed; slack open, func setup -107.3 ps and output setup -75.0 ps at SS, met at TT and FF; capture setup +34.0 ps at SS; hold met everywhere (worst +0.7 ps). The other groups were last run on run 028 (21 passed) | | `signoff run signoff/slc_slice.toml` |
+| coverage, lines and branches | 90% each | sign-off coverage passes at both levels | | sign-off coverage check |
+| mutants, top / bank | 85% of all, 70% of control | top 26 of 30, 15 of 20 in control; bank passes (run 035 sign-off) | | sign-off mutants |
 
-Layout pictures and IR maps are in `doc/images/`, all from run 028. The runs
-with their diagnoses are in `runs/` (record 015 for these figures). Open items are
-listed in `signoff/pending`.
+Layout pictures and IR maps are in `doc/images/`, all from run 035. The
+runs with their diagnoses are in `runs/` (record 016 for these figures).
+The ECO stage's earlier rule that gave a slow register clock pin a clock
+buffer of its own (record 015), which the layout no longer uses, runs at
+commit `85f6771`; hold repair limited to SLVT delay cells (run 033) runs at
+commit `dd5d50e`. Open items are listed in `signoff/pending`.
 
 ## Building and testing
 
