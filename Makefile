@@ -114,7 +114,7 @@ endef
 # one layout stage: $(call stage_rules,LEVEL,STAGE,PREVIOUS CHECKPOINT)
 define stage_rules
 $(BUILD)/$(1)/$(2).stamp: $(3) $(BLOCK_LEFS_$(1)) $(BLOCK_LIBS_$(1)) $(FAST_BLOCK_LIBS_$(1)) $(BLOCK_MEANS_$(1)) FORCE
-	$$(call stamp,$$@,flow/$(2).tcl flow/load.tcl flow/scan.tcl flow/scan_enable.tcl flow/$(1).tcl $(3) $(SDC_$(1)) \
+	$$(call stamp,$$@,flow/$(2).tcl flow/load.tcl $(LAYOUT_HOOKS) flow/scan.tcl flow/scan_enable.tcl flow/$(1).tcl $(3) $(SDC_$(1)) \
 	    $(BLOCK_LEFS_$(1)) $(BLOCK_LIBS_$(1)) $(FAST_BLOCK_LIBS_$(1)) $(BLOCK_MEANS_$(1)),$(LAYOUT_WORDS))
 
 $(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/$(2).stamp
@@ -175,7 +175,7 @@ $(eval $(call level_rules,$(TOP)))
 # and capture through the same model.
 VIEW_SDC := $(BUILD)/$(BANK)/views/func.sdc
 $(BUILD)/$(BANK)/views.stamp: $(BUILD)/$(BANK)/12_final.odb FORCE
-	$(call stamp,$@,flow/abstract.tcl flow/load.tcl flow/$(BANK).tcl $< $(SDC_$(BANK)),$(LAYOUT_WORDS) $(TYPICAL_CELL_LIBS))
+	$(call stamp,$@,flow/abstract.tcl flow/load.tcl $(LAYOUT_HOOKS) flow/$(BANK).tcl $< $(SDC_$(BANK)),$(LAYOUT_WORDS) $(TYPICAL_CELL_LIBS))
 
 $(VIEWS) &: $(BUILD)/$(BANK)/views.stamp
 	@if $(call built_from,$<,$(BUILD)/$(BANK)/$(BANK).lef); then touch $(VIEWS); exit 0; fi; \

@@ -161,7 +161,7 @@ if {[info exists clock_slew_target]} {
     repair_clock_slew $clock_slew_target $sram_clock_pins
 }
 repair_timing -setup -setup_margin [expr {[info exists setup_margin] ? $setup_margin : 0}]
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin {*}[hold_repair_options]
 # Setup repair removes buffers without looking at the slew that it leaves.
 # The routed wires' extraction gives slews up to about 10% above the global
 # route's estimate, so the repair aims below the limit by a margin (percent).

@@ -6,6 +6,24 @@ source $::env(SETTINGS)
 
 set_thread_count $::env(THREADS)
 
+# Hold repair that pads only the ends that miss the hold margin, where a
+# level's settings ask for it (hold_missed_only). Some repairs also pad ends
+# that meet the margin, to keep slack in hand; the options that stop that
+# belong to the tool, and come from the hook named by LAYOUT_HOOKS (tools/).
+set hold_missed_only_options {}
+if {[info exists ::env(LAYOUT_HOOKS)] && $::env(LAYOUT_HOOKS) ne ""} {
+    source $::env(LAYOUT_HOOKS)
+}
+proc hold_repair_options {} {
+    if {![info exists ::hold_missed_only] || !$::hold_missed_only} {
+        return {}
+    }
+    if {[llength $::hold_missed_only_options] == 0} {
+        error "hold_missed_only is set, and no hook gives the repair's options for it"
+    }
+    return $::hold_missed_only_options
+}
+
 proc load_libraries {} {
     read_lef $::env(TECH_LEF)
     foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS) $::env(BLOCK_LEFS)] {

@@ -197,6 +197,11 @@ set hold_pad_rounds 6
 # estimate read -58.0 ps, and shift hold -9.0 ps at the fast corner.
 set hold_margin 10
 set setup_margin 40
+# The global route stage's hold repair pads only the ends that miss its
+# margin. Padding the ends that met it too took 11,330 buffers for 667 ends
+# on the top of run 035, most of them on paths that kept 100 ps or more of
+# hold at every scene (runs, record 017).
+set hold_missed_only 1
 # clock pins' slew at the slow corner on global route parasitics, in ps: the
 # typical corner's limit is 60 ps, about 0.7 of the slow corner's slew
 set clock_slew_target 70
