@@ -745,8 +745,21 @@ proc eco_round {round} {
         }
         set n [llength $pins]
         set at [list [microns [expr {($dx + $sx / $n) / 2}]] [microns [expr {($dy + $sy / $n) / 2}]]]
+        # the buffer can't go before a load that is held too, such as the
+        # next buffer of the scan enable tree, until the load is let go
+        set held_loads {}
+        foreach pin $pins {
+            set load [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+            if {[$load isDoNotTouch]} {
+                $load setDoNotTouch 0
+                lappend held_loads $load
+            }
+        }
         set buffer [insert_buffer -buffer_cell $eco_signal_cell -load_pins $pins -location $at \
                         -buffer_name eco_slew -net_name eco_slew]
+        foreach load $held_loads {
+            $load setDoNotTouch 1
+        }
         set inst [$block findInst [get_full_name $buffer]]
         $held_net setDoNotTouch 1
         $inst setDoNotTouch 1
