@@ -433,6 +433,15 @@ tracks in the congestion estimate, and DRC counts the router's violations.
      - not read
      - 0
      - 19,197
+   * - 036
+     - top
+     - GDS (timing on extracted wires), ECO stage
+     - -106.3
+     - -58.1
+     - +1.6 (shift and capture, fast)
+     - not read
+     - 0
+     - 18,330
 
 The models, the bench and the netlist simulations are described with their
 figures in the verification plan. The records, one file each in this folder,
@@ -454,3 +463,4 @@ named by their number:
 - 014: Bank and sub-bank rates, one error per arming, poison through memory, and the flow gate by scene (runs 022 to 027)
 - 015: Routed ECO stage, and the sign-off runs of runs 026 and 028
 - 016: Figures after the repairs (runs 029 to 035)
+- 017: Hold repair of only the missed ends, and the whole sign-off run (run 036)

@@ -18,23 +18,33 @@ line per cycle, one `ECC_INJECT` arming plants one error, and a line written
 back with poison comes back from memory flagged (new input
 `mem_fill_poison`). Both levels were laid out again; a scripted ECO stage on
 the routed database mends the last slew, clock-pin slew, hold, port-buffer
-and port-register skew misses (records 015 and 016). The layout of the
-committed flow is run 035 (flow of commit `471b260`, record 016).
+and port-register skew misses (records 015 and 016), and the top's hold
+repair at global route now pads only the ends that miss (record 017). The
+layout of the committed flow is run 036 at the top (flow of commit
+`895ffed`, record 017) against the bank of run 035 (flow of `471b260`,
+record 016); the later commits change nothing that the bank's settings use.
 
-The bank meets every mode at both corners in the flow gate (func setup
-+10.0 ps, hold +5.7 ps at the fast corner). The bank's whole sign-off run on run 035 passed every check item: 26 groups, and clocks' own items (port skew, clock-pin slew); setup +22.0 ps and hold +6.1 ps at sign-off. Its verdict line reads SIGNOFF FAIL only because the pending row of the earlier clocks miss, which nothing failed under any more, was still listed; the row is gone, and a whole run without it was not made for time (record 016).
+The bank is **signed off**: its whole sign-off run on run 035, in
+`make signoff`, ended SIGNOFF PASS with 27 groups passed (setup +22.0 ps,
+hold +6.1 ps, 129.83 mW; record 017). It meets every mode at both corners in
+the flow gate (func setup +10.0 ps, hold +5.7 ps at the fast corner).
 
-The top meets hold in every mode at both corners and setup in the test
-modes in its flow gate; func setup at the slow corner misses by 109.8 ps
-(the writeback data outputs, the egress paths from one bank and the mesh
-inputs). Its core clock skew is 69.5 ps (98.4 ps across the hierarchy). Its
-hold buffers take 9.42% of cell area against 7%, and flat timing of the
-slice with its four banks reads func setup -192.0 ps and capture hold
--50.0 ps at the slow corner on the mesh inputs. The top's sign-off run of slack and electrical alone on run 035 passed electrical and left slack open on func setup at the slow corner only (-107.3 ps, and -75.0 ps on the writeback data outputs); capture setup +34.0 ps and hold met everywhere. A whole
-sign-off run of the top takes over five hours with nothing beside it, and
-`make signoff` has not yet given a verdict at both levels. Both levels are
-routed to a GDS with no router violation. Open items are listed in
-`signoff/pending`.
+The top (run 036) meets hold in every mode at both corners and setup in
+the test modes in its flow gate; func setup at the slow corner misses by
+106.3 ps (the writeback data outputs, the egress paths from one bank and
+the mesh inputs). Its hold buffers take 5.14% of cell area (9.42% in run
+035), its core clock skew is 68.6 ps (98.3 ps across the hierarchy), and
+flat timing of the slice with its four banks reads func setup -186.9 ps and
+capture hold -48.7 ps at the slow corner on the mesh inputs. The top's sign-off
+run of slack and electrical on run 036 passed electrical and left slack
+open on func setup at the slow corner only (-101.8 ps, and -72.8 ps on the
+writeback data outputs); capture setup +15.2 ps and hold met everywhere.
+`make signoff` was run whole on run 035: the bank signed off, and the top's
+run passed 19 groups with slack open, but its timing audits had not ended
+when these figures were taken, so the top has no whole verdict (record
+017).
+Both levels are routed to a GDS with no router violation. Open items are
+listed in `signoff/pending`.
 
 **RTL freeze** was declared at commit `13a215b`; the repairs of record 014
 change the RTL after it, each with a failing bench check as its reason.
@@ -47,8 +57,9 @@ flops of the 1,000 allowed.
 
 ## Targets and results
 
-Layout figures come from run 035 (flow of commit `471b260`), measured at
-that commit (record 016), unless a row names another run, and the bench
+Layout figures come from run 036 at the top (flow of commit `895ffed`,
+record 017) and run 035 for the bank (flow of `471b260`, record 016),
+measured on those builds, unless a row names another run, and the bench
 figures from the sign-off bench check of the same RTL. Sign-off figures
 name their run. Timing is worst slack on extracted wires with propagated
 clocks, 5% derates and 27 ps of setup uncertainty. Figures that rest on the
@@ -66,27 +77,28 @@ differs.
 | scan chains | at most 1,000 flops | 25 a bank (997 and 998), 26 at the top (at most 922 flops) | | netlist shift simulation, floorplan check |
 | bank setup / hold, slow corner | positive | func +10.0 / +18.0, shift +2,709.5 / +18.0, capture +208.4 / +18.0 ps | | `make check-flow` |
 | bank setup / hold, fast corner | positive | func +146.8 / +5.7, shift +2,974.8 / +5.7, capture +298.9 / +5.7 ps | | `make check-flow` |
-| top setup / hold, slow corner | positive | func -109.8 / +23.6, shift +97.4 / +6.8, capture +54.7 / +6.6 ps | func setup -85.1 ps (run 021) | `make check-flow` |
-| top setup / hold, fast corner | positive | func +84.4 / +9.2, shift +449.2 / +3.1, capture +280.9 / +3.0 ps | | `make check-flow` |
-| flat timing of the slice, setup / hold | positive | func -192.0 / +7.4 slow, +90.1 / +5.7 fast; shift +95.5 / +7.3 slow, +449.2 / +3.2 fast; capture -69.1 / -50.0 slow, +248.3 / -19.3 fast (ps) | func setup -96.8 ps (run 020) | `make flat-timing` |
-| core clock skew, slow / fast | at most 120 ps | bank 77.5 / 49.8 ps; top 69.5 / 36.5 ps, 98.4 / 57.9 ps across the hierarchy, top shift group 76.1 / 36.5 ps | top 156.0 ps slow | `make check-skew` |
+| top setup / hold, slow corner | positive | func -106.3 / +23.2, shift +227.8 / +8.2, capture +38.8 / +8.0 ps | func setup -85.1 ps (run 021) | `make check-flow` |
+| top setup / hold, fast corner | positive | func +84.3 / +6.2, shift +449.1 / +1.6, capture +287.0 / +1.6 ps | | `make check-flow` |
+| flat timing of the slice, setup / hold | positive | func -186.9 / +10.9 slow, +90.0 / +5.7 fast; shift +226.5 / +8.2 slow, +449.1 / +1.6 fast; capture -65.7 / -48.7 slow, +248.5 / -20.3 fast (ps) | func setup -96.8 ps (run 020) | `make flat-timing` |
+| core clock skew, slow / fast | at most 120 ps | bank 77.5 / 49.8 ps; top 68.6 / 36.1 ps, 98.3 / 57.6 ps across the hierarchy, top shift group 71.4 / 36.1 ps | top 156.0 ps slow | `make check-skew` |
 | router violations, bank / top | 0 | 0 / 0 | | detailed routing, ECO stage and fill |
-| hold buffers | under 7% of cell area | bank 5.39%, top 9.42% | top 5.26% | `make check-cells` |
-| SLVT cells | at most 32% | bank 8.81%, top 9.29% | | `make check-cells` |
-| utilization | bank about 62% (band 57 to 67%) | bank 66.90%, top 87.90% | bank 65.63% | `make check-cells`, `make check-floorplan` |
+| hold buffers | under 7% of cell area | bank 5.39%, top 5.14% (11,675 buffers; 9.42% in run 035) | top 5.26% | `make check-cells` |
+| SLVT cells | at most 32% | bank 8.81%, top 10.04% | | `make check-cells` |
+| utilization | bank about 62% (band 57 to 67%) | bank 66.90%, top 87.67% | bank 65.63% | `make check-cells`, `make check-floorplan` |
 | static IR, shift workload | bank 0.8%, top 1.6% | bank 0.099%; top VDD 1.087% (7.61 mV), VSS 0.839% | | `make ir-drop`, fast corner |
-| static IR, functional workload | bank 0.8%, top 1.6% | bank 0.647%; top VDD 4.600% at the bank terminals, where the script puts each bank's whole power; sign-off IR passed on run 035 at the bank and on run 028 at the top (VDD 1.08%, VSS 1.35%) | top VDD 4.443% | `make ir-drop`, sign-off IR check |
-| staggered shift, every chain | all chains shift | 126 of 126 on the run 035 netlists | | `make scan-shift` |
-| no unknown control output after reset | none | none on the run 035 netlists | | `make xcheck` |
-| BIST on the final netlists | no failure | passes on the run 035 netlists, no failing macro | | `make bist-netlist` |
-| equivalence, final netlist | proved | bank and top of run 035 proved | | `make equivalence` |
-| bank whole sign-off | SIGNOFF PASS | run 035: every check item passed (26 groups, and clocks' 15 items), setup +22.0 ps, hold +6.1 ps, 129.83 mW; the verdict line reads SIGNOFF FAIL for the stale pending row `slc_bank:clocks`, now removed. Run 031: SIGNOFF FAIL, electrical (`out_ready` without a buffer) and clocks (`u_intake.cmd_credit` 48.8 ps from the mean against 45 ps) | SIGNOFF PASS (run 020) | `signoff run signoff/slc_bank.toml`, `runs/signoff.csv`, record 016 |
-| top whole sign-off | SIGNOFF PASS | run 035, slack and electrical only: electrical passed; slack open, func setup -107.3 ps and output setup -75.0 ps at SS, met at TT and FF; capture setup +34.0 ps at SS; hold met everywhere (worst +0.7 ps). The other groups were last run on run 028 (21 passed) | | `signoff run signoff/slc_slice.toml` |
+| static IR, functional workload | bank 0.8%, top 1.6% | bank 0.647%; top VDD 4.600% at the bank terminals, where the script puts each bank's whole power; sign-off IR passed on run 035 at the bank, on run 028 at the top (VDD 1.08%, VSS 1.35%); the top's whole run on run 035 gave no IR result | top VDD 4.443% | `make ir-drop`, sign-off IR check |
+| staggered shift, every chain | all chains shift | 126 of 126 on the run 036 netlists | | `make scan-shift` |
+| no unknown control output after reset | none | none on the run 036 netlists | | `make xcheck` |
+| BIST on the final netlists | no failure | passes on the run 036 netlists, no failing macro | | `make bist-netlist` |
+| equivalence, final netlist | proved | bank of run 035 and top of run 036 proved | | `make equivalence` |
+| bank whole sign-off | SIGNOFF PASS | SIGNOFF PASS on run 035 (27 groups, setup +22.0 ps, hold +6.1 ps, 129.83 mW), in `make signoff` | SIGNOFF PASS (run 020) | `signoff run signoff/slc_bank.toml`, `runs/signoff.csv`, record 017 |
+| top whole sign-off | SIGNOFF PASS | run 036, slack and electrical only: electrical passed; slack open, func setup -101.8 ps and output setup -72.8 ps at SS, met at TT (+19.7 ps) and FF; capture setup +15.2 ps at SS; hold met everywhere (worst +0.1 ps). Run 035, whole run in `make signoff`: 19 groups passed, slack open (-107.3 ps); ir, routing, macros and the timing audits gave no result in the time | | `signoff run signoff/slc_slice.toml`, record 017 |
 | coverage, lines and branches | 90% each | sign-off coverage passes at both levels | | sign-off coverage check |
 | mutants, top / bank | 85% of all, 70% of control | top 26 of 30, 15 of 20 in control; bank passes (run 035 sign-off) | | sign-off mutants |
 
-Layout pictures and IR maps are in `doc/images/`, all from run 035. The
-runs with their diagnoses are in `runs/` (record 016 for these figures).
+Layout pictures and IR maps are in `doc/images/`: the top's from run 036,
+the bank's from run 035. The runs with their diagnoses are in `runs/`
+(records 016 and 017 for these figures).
 The ECO stage's earlier rule that gave a slow register clock pin a clock
 buffer of its own (record 015), which the layout no longer uses, runs at
 commit `85f6771`; hold repair limited to SLVT delay cells (run 033) runs at
