@@ -171,10 +171,10 @@ Sign-off
 --------
 
 Top, whole run on run 035 (``-j 8``, beside the bank's run and the own
-checks): 19 groups passed (lock, size, design, structure, equiv, bench 17 of
+checks): 21 groups passed (lock, size, design, structure, equiv, bench 17 of
 17, coverage, rtl, gatesim, mutants, LVS, crossings 9 of 9, placement, DRC,
-grid, power, parasitics, electrical 19 of 19 and corners), and slack is open
-under its pending row, as in the run of record 016:
+grid, power, parasitics, electrical 19 of 19, corners, IR and macros), and
+slack is open under its pending row, as in the run of record 016:
 
 .. code-block:: text
 
@@ -182,12 +182,13 @@ under its pending row, as in the run of record 016:
            fail setup/func/SS: -0.10728 ns (at least 0), u_bank3/out_valid to u_egress.gen_row[1].u_row.response_data[183]$_DFFE_PP_/D; 1840 of 51330 endpoints miss
            fail output_setup/func/SS: -0.075014 ns (at least 0), u_mem_if.u_writeback_queue.read_copy[5]$_DFFE_PP_/QN to mem_wb_data[185]; 62 of 1157 endpoints miss
 
-The timing audits run one mode after another on one thread: the shift
-audit started 1 h 51 min into the run and the capture audit 3 h 32 min in.
-The capture audit had not ended when this record was written, 5 h 11 min
-into the run, so ir, routing, macros and the audit groups
-(clocks, sdc, exceptions, constrained) had given no result, and the run no
-verdict. The rows ``slc_slice:clocks`` and ``slc_slice:sdc`` therefore
+IR passed with VDD 1.08% and VSS 1.38% of drop (static, the supplies on
+the M9 pin shapes). The timing audits run one mode after another on one
+thread: the shift audit started 1 h 51 min into the run, the capture audit
+3 h 32 min in, and IR and macros reported after it, at 19,435 s. Another
+audit of func mode was then running, 5 h 24 min into the run, when this
+record was written: routing and the audit groups (clocks, sdc, exceptions,
+constrained) had given no result, and the run no verdict. The rows ``slc_slice:clocks`` and ``slc_slice:sdc`` therefore
 still give the last whole run that judged them (run 015).
 
 Run 036, slack and electrical only (``signoff run signoff/slc_slice.toml

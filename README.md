@@ -40,7 +40,8 @@ run of slack and electrical on run 036 passed electrical and left slack
 open on func setup at the slow corner only (-101.8 ps, and -72.8 ps on the
 writeback data outputs); capture setup +15.2 ps and hold met everywhere.
 `make signoff` was run whole on run 035: the bank signed off, and the top's
-run passed 19 groups with slack open, but its timing audits had not ended
+run passed 21 groups (IR among them, VDD 1.08% and VSS 1.38%) with slack
+open, but its routing group and timing audits had not ended
 when these figures were taken, so the top has no whole verdict (record
 017).
 Both levels are routed to a GDS with no router violation. Open items are
@@ -86,13 +87,13 @@ differs.
 | SLVT cells | at most 32% | bank 8.81%, top 10.04% | | `make check-cells` |
 | utilization | bank about 62% (band 57 to 67%) | bank 66.90%, top 87.67% | bank 65.63% | `make check-cells`, `make check-floorplan` |
 | static IR, shift workload | bank 0.8%, top 1.6% | bank 0.099%; top VDD 1.087% (7.61 mV), VSS 0.839% | | `make ir-drop`, fast corner |
-| static IR, functional workload | bank 0.8%, top 1.6% | bank 0.647%; top VDD 4.600% at the bank terminals, where the script puts each bank's whole power; sign-off IR passed on run 035 at the bank, on run 028 at the top (VDD 1.08%, VSS 1.35%); the top's whole run on run 035 gave no IR result | top VDD 4.443% | `make ir-drop`, sign-off IR check |
+| static IR, functional workload | bank 0.8%, top 1.6% | bank 0.647%; top VDD 4.600% at the bank terminals, where the script puts each bank's whole power; sign-off IR passed on run 035 at the bank, at the top on run 035 (VDD 1.08%, VSS 1.38%), in its whole run | top VDD 4.443% | `make ir-drop`, sign-off IR check |
 | staggered shift, every chain | all chains shift | 126 of 126 on the run 036 netlists | | `make scan-shift` |
 | no unknown control output after reset | none | none on the run 036 netlists | | `make xcheck` |
 | BIST on the final netlists | no failure | passes on the run 036 netlists, no failing macro | | `make bist-netlist` |
 | equivalence, final netlist | proved | bank of run 035 and top of run 036 proved | | `make equivalence` |
 | bank whole sign-off | SIGNOFF PASS | SIGNOFF PASS on run 035 (27 groups, setup +22.0 ps, hold +6.1 ps, 129.83 mW), in `make signoff` | SIGNOFF PASS (run 020) | `signoff run signoff/slc_bank.toml`, `runs/signoff.csv`, record 017 |
-| top whole sign-off | SIGNOFF PASS | run 036, slack and electrical only: electrical passed; slack open, func setup -101.8 ps and output setup -72.8 ps at SS, met at TT (+19.7 ps) and FF; capture setup +15.2 ps at SS; hold met everywhere (worst +0.1 ps). Run 035, whole run in `make signoff`: 19 groups passed, slack open (-107.3 ps); ir, routing, macros and the timing audits gave no result in the time | | `signoff run signoff/slc_slice.toml`, record 017 |
+| top whole sign-off | SIGNOFF PASS | run 036, slack and electrical only: electrical passed; slack open, func setup -101.8 ps and output setup -72.8 ps at SS, met at TT (+19.7 ps) and FF; capture setup +15.2 ps at SS; hold met everywhere (worst +0.1 ps). Run 035, whole run in `make signoff`: 21 groups passed, slack open (-107.3 ps); routing and the timing audits gave no result in the time | | `signoff run signoff/slc_slice.toml`, record 017 |
 | coverage, lines and branches | 90% each | sign-off coverage passes at both levels | | sign-off coverage check |
 | mutants, top / bank | 85% of all, 70% of control | top 26 of 30, 15 of 20 in control; bank passes (run 035 sign-off) | | sign-off mutants |
 
