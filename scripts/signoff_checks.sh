@@ -10,28 +10,27 @@ source scripts/checklist.sh
 
 check build make route views-bank pictures
 
-# Both levels side by side, which fits the machine's memory with nothing
-# else running (runs, record 012).
+# The top's levels check needs the bank's whole run, on the same GDS and RTL,
+# to have ended with SIGNOFF PASS under build/signoff/slc_bank, so the top's
+# run starts only when the bank's has ended. The project's own checks run
+# beside them, in the cores and memory that the sign-off runs leave free.
 signoff_level() {
     signoff run "signoff/$1.toml" -j "$2" --record --out "build/signoff/$1"
+    echo $? >"$log_dir/run_$1.status"
 }
-signoff_level slc_bank 4 >"$log_dir/run_slc_bank.log" 2>&1 &
-bank_run=$!
-signoff_level slc_slice 8 >"$log_dir/run_slc_slice.log" 2>&1 &
-slice_run=$!
+rm -f "$log_dir"/run_*.status
+{
+    signoff_level slc_bank 4 >"$log_dir/run_slc_bank.log" 2>&1
+    signoff_level slc_slice 8 >"$log_dir/run_slc_slice.log" 2>&1
+} &
+signoff_runs=$!
 
 # a level is signed off only by an exit status of 0 and its SIGNOFF PASS line
 verdict() {
-    wait "$1"
-    local status=$?
-    cat "$log_dir/run_$2.log"
-    [ "$status" -eq 0 ] && grep -q 'SIGNOFF PASS' "$log_dir/run_$2.log"
+    cat "$log_dir/run_$1.log"
+    [ "$(cat "$log_dir/run_$1.status")" = 0 ] && grep -q 'SIGNOFF PASS' "$log_dir/run_$1.log"
 }
-check signoff_slc_bank verdict "$bank_run" slc_bank
 
-# The top's run takes hours longer than the bank's (its timing audits run
-# one mode after another), so the own checks run in the cores and memory
-# that the bank's run leaves free.
 check flow_gate make check-flow
 check floorplan make check-floorplan
 check cells make check-cells
@@ -43,6 +42,10 @@ check bist_netlist make bist-netlist
 check reset_xcheck make xcheck
 check equivalence make equivalence
 
-check signoff_slc_slice verdict "$slice_run" slc_slice
+# The bank's run took 2 h 34 min on run 035, and the top's had not ended
+# after 5 h 24 min (record 017).
+wait "$signoff_runs"
+check signoff_slc_bank verdict slc_bank
+check signoff_slc_slice verdict slc_slice
 
 summary

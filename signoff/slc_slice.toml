@@ -25,6 +25,7 @@ sdc = ["constraints/slc_slice/capture.sdc"]
 name = "slc_bank"
 lef = "build/slc_bank/slc_bank.lef"
 gds = "build/slc_bank/6_final.gds"
+report = "build/signoff/slc_bank/report.json"
 lib = { slow = "build/slc_bank/slc_bank_slow.lib", typical = "build/slc_bank/slc_bank_typical.lib", fast = "build/slc_bank/slc_bank_fast.lib" }
 
 # test modes: half the shift period and half the test clock period

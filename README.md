@@ -117,7 +117,7 @@ is read from `$FLOW_HOME/platforms/asap7`; no kit file is copied.
 |---|---|
 | `make ci` | the test command: the checks below in order, ending in `N passed, N failed` |
 | `make route` | both levels through routing, fill and GDS |
-| `make signoff` | both levels rebuilt through GDS, the sign-off command at each level, and the project's own checks, with a line per check and a total (hours) |
+| `make signoff` | both levels rebuilt through GDS, the sign-off command at the bank and then at the top, whose levels check reads the bank's whole run, and the project's own checks beside them, with a line per check and a total (hours) |
 | `make check-flow` | the gate on each level's final database; a negative scene and side passes only while `signoff/pending` lists it with a figure that it does not fall below |
 | `make ir-drop` | static IR of both workloads at both levels, with maps |
 | `make prove-scan-enable` | the proof behind the scan ports' setup exception |
@@ -139,12 +139,13 @@ databases, the scan shift, BIST and reset simulations of the final netlists,
 the equivalence proofs of both levels, and each check of the project's own on
 a damaged input, where it must fail.
 
-A whole sign-off run needs much of the machine's memory. The two whole runs
-of record 012 ran side by side at `-j 4` (bank) and `-j 8` (top) and, with
-the project's own checks beside them, left under 4 GB of 47 GB free at their
-peak: run nothing else beside two. A bank run at `-j 6` beside a top being
-built and a routing check was stopped by the memory limit (record 013), and
-so were a top run and a bank run beside layout runs (record 015).
+A whole sign-off run needs much of the machine's memory. `make signoff`
+runs the bank's (`-j 4`) and, once it has ended, the top's (`-j 8`), with the
+project's own checks beside them. The two whole runs of record 012 ran side
+by side and, with the project's own checks beside them, left under 4 GB of
+47 GB free at their peak. A bank run at `-j 6` beside a top being built and
+a routing check was stopped by the memory limit (record 013), and so were a
+top run and a bank run beside layout runs (record 015).
 
 Every stage writes `build/LEVEL/N_stage.odb`, and reruns only when the content
 of its inputs changes. `build` may be a link to a folder elsewhere.
