@@ -464,3 +464,4 @@ named by their number:
 - 015: Routed ECO stage, and the sign-off runs of runs 026 and 028
 - 016: Figures after the repairs (runs 029 to 035)
 - 017: Hold repair of only the missed ends, and the whole sign-off run (run 036)
+- 018: The top's levels check and the order of the sign-off runs (rebuild of runs 035 and 036)

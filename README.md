@@ -43,7 +43,10 @@ writeback data outputs); capture setup +15.2 ps and hold met everywhere.
 run passed 21 groups (IR among them, VDD 1.08% and VSS 1.38%) with slack
 open, but its routing group and timing audits had not ended
 when these figures were taken, so the top has no whole verdict (record
-017).
+017). A rebuild of both levels from an empty build folder at commit
+`c54fae3` gave the same flow-gate figures in every scene, and the bank's
+whole run on it again ended SIGNOFF PASS with the same figures; the top's
+levels check, which needs that run, passed once it had ended (record 018).
 Both levels are routed to a GDS with no router violation. Open items are
 listed in `signoff/pending`.
 
@@ -92,14 +95,14 @@ differs.
 | no unknown control output after reset | none | none on the run 036 netlists | | `make xcheck` |
 | BIST on the final netlists | no failure | passes on the run 036 netlists, no failing macro | | `make bist-netlist` |
 | equivalence, final netlist | proved | bank of run 035 and top of run 036 proved | | `make equivalence` |
-| bank whole sign-off | SIGNOFF PASS | SIGNOFF PASS on run 035 (27 groups, setup +22.0 ps, hold +6.1 ps, 129.83 mW), in `make signoff` | SIGNOFF PASS (run 020) | `signoff run signoff/slc_bank.toml`, `runs/signoff.csv`, record 017 |
-| top whole sign-off | SIGNOFF PASS | run 036, slack and electrical only: electrical passed; slack open, func setup -101.8 ps and output setup -72.8 ps at SS, met at TT (+19.7 ps) and FF; capture setup +15.2 ps at SS; hold met everywhere (worst +0.1 ps). Run 035, whole run in `make signoff`: 21 groups passed, slack open (-107.3 ps); routing and the timing audits gave no result in the time | | `signoff run signoff/slc_slice.toml`, record 017 |
+| bank whole sign-off | SIGNOFF PASS | SIGNOFF PASS on run 035 (27 groups, setup +22.0 ps, hold +6.1 ps, 129.83 mW), in `make signoff`, and again on its rebuild at `c54fae3` (record 018) | SIGNOFF PASS (run 020) | `signoff run signoff/slc_bank.toml`, `runs/signoff.csv`, record 017 |
+| top whole sign-off | SIGNOFF PASS | run 036, slack and electrical only: electrical passed; slack open, func setup -101.8 ps and output setup -72.8 ps at SS, met at TT (+19.7 ps) and FF; capture setup +15.2 ps at SS; hold met everywhere (worst +0.1 ps). Run 035, whole run in `make signoff`: 21 groups passed, slack open (-107.3 ps); routing and the timing audits gave no result in the time. Levels check alone on the rebuild at `c54fae3`: passed (record 018) | | `signoff run signoff/slc_slice.toml`, record 017 |
 | coverage, lines and branches | 90% each | sign-off coverage passes at both levels | | sign-off coverage check |
 | mutants, top / bank | 85% of all, 70% of control | top 26 of 30, 15 of 20 in control; bank passes (run 035 sign-off) | | sign-off mutants |
 
 Layout pictures and IR maps are in `doc/images/`: the top's from run 036,
 the bank's from run 035. The runs with their diagnoses are in `runs/`
-(records 016 and 017 for these figures).
+(records 016 to 018 for these figures).
 The ECO stage's earlier rule that gave a slow register clock pin a clock
 buffer of its own (record 015), which the layout no longer uses, runs at
 commit `85f6771`; hold repair limited to SLVT delay cells (run 033) runs at
