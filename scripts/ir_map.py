@@ -190,8 +190,9 @@ def main():
         rows = np.clip(((y1 - ys) / bin_um).astype(int), 0, bins_y - 1)
         worst = np.full((bins_y, bins_x), -np.inf)
         np.maximum.at(worst, (rows, columns), drops)
-        # A hardened block has one terminal per supply at the top, so its
-        # whole outline takes the value there.
+        # The analysis draws a block's power along its supply pins, but the
+        # voltage file gives one line per block: the worst of those pins, put
+        # at the block's centre. The whole outline takes that value.
         for name, outline in blocks.items():
             drop = drops[[index for index, pin in enumerate(names) if pin == name]]
             if len(drop) == 0:
@@ -200,8 +201,9 @@ def main():
         maps[net] = np.repeat(np.repeat(worst, zoom, axis=0), zoom, axis=1)
         at = int(np.argmax(drops))
         marks[net] = (rows[at] * zoom + zoom // 2, columns[at] * zoom + zoom // 2)
+        where = ", the block's centre for the worst of its supply pins" if names[at] in report["blocks"] else ""
         print(f"INFO ir_map {net}: {len(drops)} pins, worst {drops[at]:.3f} mV at {names[at]} "
-              f"({xs[at]:.2f}, {ys[at]:.2f}) um, mean {drops.mean():.3f} mV")
+              f"({xs[at]:.2f}, {ys[at]:.2f}) um{where}, mean {drops.mean():.3f} mV")
         if report["blocks"]:
             own = np.array([name not in report["blocks"] for name in names])
             at = int(np.flatnonzero(own)[np.argmax(drops[own])])
@@ -263,7 +265,7 @@ def main():
         image[row, bar_left - 4:bar_left + BAR_WIDTH + 4] = INK
     legend = limit_text + ", RING: WORST PIN, GREY: NO PIN"
     if report["blocks"]:
-        legend += ", BLOCKS AT THEIR SUPPLY TERMINAL"
+        legend += ", BLOCK: WORST OF ITS SUPPLY PINS"
     draw_text(image, MARGIN, panel_top + height + MARGIN // 2, legend)
 
     write_png(png_path, image)
