@@ -33,6 +33,17 @@
 #     repair of the detailed placement stage may take out the
 #     buffer that each port got after global placement, as it took out that
 #     of the bank's input out_ready in run 031, which then met an OR2 gate;
+#   - hold buffers in front of a data input that misses setup at a slow
+#     scene take the SLVT flavour of their size, one at a time, where the
+#     input's hold stays at eco_hold_target or more in every scene. The hold
+#     repairs of the clock tree and global route stages judge wires by
+#     estimates: on the top of run 036 they left the mesh input
+#     mesh_req_wdata[262] with 27.8 ps of hold at the fast corner, and 39.5
+#     to 91.4 ps in the other scenes, behind seven hold buffers, while its
+#     setup missed by 99.7 ps. An SLVT buffer saves about twice at the slow
+#     corner what it loses at the fast one, and the swap keeps every wire:
+#     taking the buffers out instead had 560 nets of the crowded mesh input
+#     rows routed again, and the router did not converge;
 #   - a net held as built (the scan enable tree) whose inputs are over
 #     eco_signal_slew keeps its wire and loads, and its driver takes the
 #     smallest larger size of its kind that brings them under the target
@@ -399,6 +410,88 @@ proc hold_misses {target} {
         }
     }
     return $misses
+}
+
+# Buffers in front of a pin whose outputs drive nothing else, nearest first,
+# up to the first other cell, a port or a net with more loads
+proc buffer_chain {pin} {
+    set chain {}
+    for {set depth 0} {$depth < 32} {incr depth} {
+        set net [get_nets -quiet -of_objects $pin]
+        if {$net eq "" || [get_ports -quiet -of_objects $net] ne ""} {
+            break
+        }
+        set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
+        if {[llength $driver] != 1 || [llength [get_pins -quiet -of_objects $net -filter "direction==input"]] != 1} {
+            break
+        }
+        set cell [get_cells -of_objects $driver]
+        if {![regexp {^BUF} [get_property $cell ref_name]]} {
+            break
+        }
+        lappend chain [get_full_name $cell]
+        set pin [get_pins [get_full_name $cell]/A]
+    }
+    return $chain
+}
+
+# worst hold slack of a pin over every scene
+proc worst_hold {pin} {
+    set worst ""
+    foreach scene [get_scenes *] {
+        foreach path [find_timing_paths -path_delay min -scene [get_name $scene] -to $pin -group_path_count 1] {
+            set slack [get_property $path slack]
+            if {$worst eq "" || $slack < $worst} {
+                set worst $slack
+            }
+        }
+    }
+    return $worst
+}
+
+# SLVT flavours for the hold buffers of inputs that miss setup
+proc hold_flavours {target} {
+    set ends {}
+    foreach scene [get_scenes *_slow] {
+        foreach path [find_timing_paths -path_delay max -scene [get_name $scene] -group_path_count 5000 \
+                          -endpoint_path_count 1 -slack_max 0] {
+            dict set ends [get_full_name [get_property $path endpoint]] 1
+        }
+    }
+    set block [ord::get_db_block]
+    set swapped 0
+    set inputs 0
+    dict for {name unused} $ends {
+        set pin [get_pins $name]
+        set count 0
+        foreach buffer [buffer_chain $pin] {
+            if {![regexp {^hold[0-9]+$} $buffer]} {
+                continue
+            }
+            set inst [$block findInst $buffer]
+            set master [$inst getMaster]
+            if {![regexp {^(.*)_(R|L)$} [$master getName] -> stem]} {
+                continue
+            }
+            set faster [[ord::get_db] findMaster ${stem}_SL]
+            if {$faster eq "NULL"} {
+                continue
+            }
+            $inst swapMaster $faster
+            set hold [worst_hold $pin]
+            if {$hold eq "" || $hold < $target} {
+                $inst swapMaster $master
+                continue
+            }
+            incr count
+        }
+        if {$count > 0} {
+            incr swapped $count
+            incr inputs
+        }
+    }
+    puts "eco: $swapped hold buffers in front of $inputs inputs that miss setup take the SLVT flavour"
+    return $swapped
 }
 
 proc eco_cells {} {
@@ -841,6 +934,7 @@ if {!$routed} {
 check_antennas -report_file $build/11_eco_antenna.rpt
 
 extract
+hold_flavours $eco_hold_target
 puts "eco: after [llength [eco_cells]] cells in [expr {min($round, $eco_rounds)}] rounds"
 report_scenes
 set clocks [clock_misses $eco_clock_slew]
