@@ -56,44 +56,29 @@ if {[info exists repeater_channels]} {
 }
 
 # Registers that face a port directly are kept in a region near their pins,
-# since the port budget leaves them only a short wire. An output may also be
-# followed back through some levels of logic (port_register_cones), where a
-# queue's output mux stands between its registers and the pins.
-proc port_registers {bterm {levels 0}} {
+# since the port budget leaves them only a short wire.
+proc port_registers {bterm} {
     set found {}
     set net [$bterm getNet]
     if {[$bterm getIoType] eq "OUTPUT"} {
-        set frontier [list [list $net $levels]]
-        set seen {}
-        for {set depth 0} {$depth < 16 && [llength $frontier] > 0} {incr depth} {
-            set next {}
-            foreach item $frontier {
-                lassign $item net left
-                set driver ""
-                foreach iterm [$net getITerms] {
-                    if {[$iterm isOutputSignal]} {
-                        set driver [$iterm getInst]
-                    }
-                }
-                if {$driver eq "" || [[$driver getMaster] isBlock] || [dict exists $seen [$driver getName]]} {
-                    continue
-                }
-                dict set seen [$driver getName] 1
-                if {[[$driver getMaster] isSequential]} {
-                    lappend found $driver
-                    continue
-                }
-                if {[regexp {^(BUF|INV)} [[$driver getMaster] getName]]} {
-                    lappend next [list [[$driver findITerm A] getNet] $left]
-                } elseif {$left > 0} {
-                    foreach iterm [$driver getITerms] {
-                        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
-                            lappend next [list [$iterm getNet] [expr {$left - 1}]]
-                        }
-                    }
+        for {set depth 0} {$depth < 16} {incr depth} {
+            set driver ""
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    set driver [$iterm getInst]
                 }
             }
-            set frontier $next
+            if {$driver eq "" || [[$driver getMaster] isBlock]} {
+                break
+            }
+            if {[[$driver getMaster] isSequential]} {
+                lappend found $driver
+                break
+            }
+            if {![regexp {^(BUF|INV)} [[$driver getMaster] getName]]} {
+                break
+            }
+            set net [[$driver findITerm A] getNet]
         }
     } else {
         set frontier [list $net]
@@ -123,13 +108,7 @@ foreach {name patterns box} $port_register_regions {
     foreach bterm [$block getBTerms] {
         foreach pattern $patterns {
             if {[string match $pattern [$bterm getName]]} {
-                set levels 0
-                foreach {cone depth} $port_register_cones {
-                    if {[string match $cone [$bterm getName]]} {
-                        set levels $depth
-                    }
-                }
-                foreach inst [port_registers $bterm $levels] {
+                foreach inst [port_registers $bterm] {
                     dict set members [$inst getName] $inst
                 }
                 break

@@ -108,11 +108,7 @@ set macro_grids {
 set max_wire_length 180
 set place_density 0.60
 set channel_max_density 0
-# Registers at the mesh and memory pins stay within 40 um of them. The memory
-# outputs are followed back through two levels of logic, which takes in the
-# queues' slots behind their output muxes: in the middle of the spine, the
-# writeback slots left 240 um of wire inside the 405 ps output budget.
-set port_register_cones {mem_* 2}
+# registers at the mesh and memory pins stay within 40 um of them
 set port_register_regions [list \
     north {mesh_*} [list $spine_left [expr {$die_height - 40.0}] $spine_right $die_height] \
     south {mem_*} [list $spine_left 0 $spine_right 40.0]]
