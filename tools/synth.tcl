@@ -37,14 +37,7 @@ link_design $design
 
 read_sdc -read_dir $::env(SIGNOFF_SDC_DIR) $::env(SDC)
 
-# The top builds for area. Its balanced build at high effort rated 1% better
-# by the layout estimate, but held 8,000 more inverters and a worst path on
-# ideal clocks of -184.7 ps, against -82.8 ps for area (82,310 cells).
-set goal balanced
-if {$design eq "slc_slice"} {
-    set goal area
-}
-synthesize -effort high -goal $goal
+synthesize -effort high
 report_results
 write_netlist $out/1_synth.v
 report_cell_usage
