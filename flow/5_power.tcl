@@ -68,12 +68,11 @@ if {[info exists bump_pitch]} {
             }
         }
     }
-    # bump rows count from the M8 strap nearest the bump origin
-    set row_strap ""
+    set lowest_strap ""
     foreach strap [dict get $straps M8] {
         set y [lindex $strap 1]
-        if {$row_strap eq "" || abs($y - $bump_origin) < abs($row_strap - $bump_origin)} {
-            set row_strap $y
+        if {$lowest_strap eq "" || $y < $lowest_strap} {
+            set lowest_strap $y
         }
     }
     set sites [open $build/bumps.txt w]
@@ -90,11 +89,11 @@ if {[info exists bump_pitch]} {
         if {$net eq ""} {
             continue
         }
-        # bump rows lie every half bump pitch from that strap
+        # bump rows lie every half bump pitch from the lowest M8 strap
         set rows {}
         foreach strap [dict get $straps M8] {
             lassign $strap strap_net y
-            set phase [expr {fmod($y - $row_strap + 0.25 * $bump_pitch, 0.5 * $bump_pitch) - 0.25 * $bump_pitch}]
+            set phase [expr {fmod($y - $lowest_strap + 0.25 * $bump_pitch, 0.5 * $bump_pitch) - 0.25 * $bump_pitch}]
             if {$strap_net eq $net && abs($phase) < 0.01 && $y ni $rows} {
                 lappend rows $y
             }

@@ -80,10 +80,7 @@ set fixed_pins {}
 # columns alternate between VDD and VSS. Each bump feeds the grid where an
 # M8 strap of its net crosses its M9 column, and with one M8 strap a net
 # every 50 um that strap took 80% of the drop (runs, record 010), so M8,
-# which carries no signals, has five straps a net every 50 um. They start two
-# strap pitches below the first bump row: starting at it, they left the south
-# 25 um of the lower banks on the M7 straps alone, which read 32 mV of drop
-# at the bank corners (runs, record 019).
+# which carries no signals, has five straps a net every 50 um.
 set grid_pin_layer M9
 set rail_width 0.018
 set bump_pitch 50.0
@@ -93,7 +90,7 @@ set core_straps [list \
     M5 {width 0.12 spacing 0.072 pitch 2.16 offset 1.5 options {}} \
     M6 {width 0.288 spacing 0.096 pitch 4.32 offset 1.5 options {}} \
     M7 {width 0.544 spacing 4.856 pitch 10.8 offset 2.0 options {}} \
-    M8 [list width 1.6 spacing [expr {$bump_pitch / 10 - 1.6}] pitch [expr {$bump_pitch / 5}] offset [expr {$bump_origin - 0.8 - 2 * $bump_pitch / 5}] options {}] \
+    M8 [list width 1.6 spacing [expr {$bump_pitch / 10 - 1.6}] pitch [expr {$bump_pitch / 5}] offset [expr {$bump_origin - 0.8}] options {}] \
     M9 [list width 1.6 spacing [expr {$bump_pitch - 1.6}] pitch [expr {2 * $bump_pitch}] offset [expr {$bump_origin - 0.8}] options {}]]
 # resistance per um of the extraction rules
 set upper_layer_resistance {M8 8.4e-3 M9 8.9e-3}
