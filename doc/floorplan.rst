@@ -304,8 +304,9 @@ supplies on M1 to M6 and leaves M7 and above to the top.
 
 At the top, supplies come from bump columns at 50 um pitch, 16 over the 790 um
 width, with VDD and VSS columns alternating. An M9 strap runs under each bump
-column on that column's rail, and M8 straps run east-west every 25 um, VDD and
-VSS in turn, joined to the M9 straps of their own rail. Each bump stands where
+column on that column's rail, and M8 straps run east-west every 5 um, VDD and
+VSS in turn, from the first bump row up, joined to the M9 straps of their own
+rail. Each bump stands where
 an M8 strap of its own net crosses its column, so within a column the bumps
 are 50 um apart and the VDD and VSS columns are offset by 25 um. A bump placed
 on a strap of the other net would feed its current along M9 to the next via

@@ -442,6 +442,33 @@ tracks in the congestion estimate, and DRC counts the router's violations.
      - not read
      - 0
      - 18,330
+   * - 037
+     - top
+     - detailed routing, did not converge (timing on global routes)
+     - -145.1
+     - -54.0
+     - -4.2 (shift and capture, fast)
+     - 12,495 (after the repairs)
+     - 47,425
+     - not read
+   * - 038
+     - top
+     - detailed routing, stopped (timing on global routes)
+     - -133.4
+     - -91.9
+     - +1.0 (shift and capture, fast)
+     - 12,356 (after the repairs)
+     - 96,115 (third iteration)
+     - not read
+   * - 039
+     - top
+     - clock tree (placement parasitics, propagated clocks), not finished
+     - -94.2
+     - -110.7
+     - -95.2 (shift and capture, slow)
+     - not read
+     - not routed
+     - not read
 
 The models, the bench and the netlist simulations are described with their
 figures in the verification plan. The records, one file each in this folder,
@@ -465,3 +492,4 @@ named by their number:
 - 016: Figures after the repairs (runs 029 to 035)
 - 017: Hold repair of only the missed ends, and the whole sign-off run (run 036)
 - 018: The top's levels check and the order of the sign-off runs (rebuild of runs 035 and 036)
+- 019: Writeback outputs, grid edge and hold buffer flavours (runs 037 to 039)

@@ -20,9 +20,14 @@ back with poison comes back from memory flagged (new input
 the routed database mends the last slew, clock-pin slew, hold, port-buffer
 and port-register skew misses (records 015 and 016), and the top's hold
 repair at global route now pads only the ends that miss (record 017). The
-layout of the committed flow is run 036 at the top (flow of commit
-`895ffed`, record 017) against the bank of run 035 (flow of `471b260`,
-record 016); the later commits change nothing that the bank's settings use.
+ECO stage now also gives the hold buffers in front of inputs that miss
+setup the SLVT flavour of their size where hold allows, which keeps every
+wire (record 019). The layout of record is run 036 at the top (flow of
+commit `895ffed`, record 017) against the bank of run 035 (flow of
+`471b260`, record 016). The committed flow is run 036's with that ECO step;
+it was measured on run 036's final database and has not been run as a whole
+layout here. The later commits change nothing that the bank's layout uses:
+its databases were built again and are byte for byte the same.
 
 The bank is **signed off**: its whole sign-off run on run 035, in
 `make signoff`, ended SIGNOFF PASS with 27 groups passed (setup +22.0 ps,
@@ -35,7 +40,11 @@ the test modes in its flow gate; func setup at the slow corner misses by
 the mesh inputs). Its hold buffers take 5.14% of cell area (9.42% in run
 035), its core clock skew is 68.6 ps (98.3 ps across the hierarchy), and
 flat timing of the slice with its four banks reads func setup -186.9 ps and
-capture hold -48.7 ps at the slow corner on the mesh inputs. The top's sign-off
+capture hold -48.7 ps at the slow corner on the mesh inputs. The ECO step's
+swap, on run 036's final database, takes func TNS at the slow corner from
+-58.1 to -41.8 ns and the worst mesh input from -99.7 to -43.2 ps, with hold
+at 5.0 ps or more at the slow corner and 1.6 ps at the fast one as before;
+the worst end, elsewhere, stays at -106.3 ps (record 019). The top's sign-off
 run of slack and electrical on run 036 passed electrical and left slack
 open on func setup at the slow corner only (-101.8 ps, and -72.8 ps on the
 writeback data outputs); capture setup +15.2 ps and hold met everywhere.
@@ -63,7 +72,8 @@ flops of the 1,000 allowed.
 
 Layout figures come from run 036 at the top (flow of commit `895ffed`,
 record 017) and run 035 for the bank (flow of `471b260`, record 016),
-measured on those builds, unless a row names another run, and the bench
+measured on those builds, unless a row names another run or the ECO step of
+record 019, and the bench
 figures from the sign-off bench check of the same RTL. Sign-off figures
 name their run. Timing is worst slack on extracted wires with propagated
 clocks, 5% derates and 27 ps of setup uncertainty. Figures that rest on the
@@ -77,11 +87,11 @@ differs.
 | read hit latency, core cycles | at most 12 | 12 (11 or 12 by slot phase) | | bench run latency, sign-off bench check |
 | read hits to one sub-bank / one bank, lines per 1,000 cycles | 490 / 950 (850 with random draws) | 499 / 992 (884) | 333 / 484 | bench run rate, in the pressure run of the sign-off bench check |
 | bench items passing | all | 15 of 15 at the bank (run 035 sign-off), 17 of 17 at the top | | sign-off bench check at both levels |
-| cells, bank / top | 60,000 / 38,000 planned | 89,537 / 90,374 (24,947 / 23,965 flops); the top's count follows the bank views it reads (82,294 against run 028's) | | synthesis |
+| cells, bank / top | 60,000 / 38,000 planned | 89,537 / 90,374 (24,947 / 23,965 flops); the top keeps the build that the layout estimate rates best, 82,554 against run 034's bank views and 90,374 against run 035's; its area build gives 82,310, but runs 037 and 038 with it did not route (record 019) | top 86,457 | synthesis |
 | scan chains | at most 1,000 flops | 25 a bank (997 and 998), 26 at the top (at most 922 flops) | | netlist shift simulation, floorplan check |
 | bank setup / hold, slow corner | positive | func +10.0 / +18.0, shift +2,709.5 / +18.0, capture +208.4 / +18.0 ps | | `make check-flow` |
 | bank setup / hold, fast corner | positive | func +146.8 / +5.7, shift +2,974.8 / +5.7, capture +298.9 / +5.7 ps | | `make check-flow` |
-| top setup / hold, slow corner | positive | func -106.3 / +23.2, shift +227.8 / +8.2, capture +38.8 / +8.0 ps | func setup -85.1 ps (run 021) | `make check-flow` |
+| top setup / hold, slow corner | positive | func -106.3 / +23.2, shift +227.8 / +8.2, capture +38.8 / +8.0 ps; with the ECO step's swap on that database, func TNS -41.8 ns (-58.1), shift and capture hold +5.2 and +5.0 ps (record 019) | func setup -85.1 ps (run 021) | `make check-flow` |
 | top setup / hold, fast corner | positive | func +84.3 / +6.2, shift +449.1 / +1.6, capture +287.0 / +1.6 ps | | `make check-flow` |
 | flat timing of the slice, setup / hold | positive | func -186.9 / +10.9 slow, +90.0 / +5.7 fast; shift +226.5 / +8.2 slow, +449.1 / +1.6 fast; capture -65.7 / -48.7 slow, +248.5 / -20.3 fast (ps) | func setup -96.8 ps (run 020) | `make flat-timing` |
 | core clock skew, slow / fast | at most 120 ps | bank 77.5 / 49.8 ps; top 68.6 / 36.1 ps, 98.3 / 57.6 ps across the hierarchy, top shift group 71.4 / 36.1 ps | top 156.0 ps slow | `make check-skew` |
@@ -90,7 +100,7 @@ differs.
 | SLVT cells | at most 32% | bank 8.81%, top 10.04% | | `make check-cells` |
 | utilization | bank about 62% (band 57 to 67%) | bank 66.90%, top 87.67% | bank 65.63% | `make check-cells`, `make check-floorplan` |
 | static IR, shift workload | bank 0.8%, top 1.6% | bank 0.099%; top VDD 1.087% (7.61 mV), VSS 0.839% | | `make ir-drop`, fast corner |
-| static IR, functional workload | bank 0.8%, top 1.6% | bank 0.647%; top VDD 4.600% at the bank terminals, where the script puts each bank's whole power; sign-off IR passed on run 035 at the bank, at the top on run 035 (VDD 1.08%, VSS 1.38%), in its whole run | top VDD 4.443% | `make ir-drop`, sign-off IR check |
+| static IR, functional workload | bank 0.8%, top 1.6% | bank 0.647%; top VDD 4.600% and VSS 3.543%, at the lower banks' outer corners, whose south 25 um lie below the first M8 straps (record 019); sign-off IR passed on run 035 at the bank, at the top on run 035 (VDD 1.08%, VSS 1.38%), in its whole run | top VDD 4.443% | `make ir-drop`, sign-off IR check |
 | staggered shift, every chain | all chains shift | 126 of 126 on the run 036 netlists | | `make scan-shift` |
 | no unknown control output after reset | none | none on the run 036 netlists | | `make xcheck` |
 | BIST on the final netlists | no failure | passes on the run 036 netlists, no failing macro | | `make bist-netlist` |
@@ -102,7 +112,11 @@ differs.
 
 Layout pictures and IR maps are in `doc/images/`: the top's from run 036,
 the bank's from run 035. The runs with their diagnoses are in `runs/`
-(records 016 to 018 for these figures).
+(records 016 to 019 for these figures). Three top changes of record 019 are
+out of the committed flow and run at their commits: the area build in
+synthesis at `234abaa`, the memory outputs' registers in the south region
+at `c8adf2b` (runs 037 and 038 with both did not route), and the M8 straps
+from the die's south edge at `fd406f9` (run 039, not finished).
 The ECO stage's earlier rule that gave a slow register clock pin a clock
 buffer of its own (record 015), which the layout no longer uses, runs at
 commit `85f6771`; hold repair limited to SLVT delay cells (run 033) runs at
