@@ -42,9 +42,10 @@ the mesh inputs). Its hold buffers take 5.14% of cell area (9.42% in run
 flat timing of the slice with its four banks reads func setup -186.9 ps and
 capture hold -48.7 ps at the slow corner on the mesh inputs. The ECO step's
 swap, on run 036's final database, takes func TNS at the slow corner from
--58.1 to -41.8 ns and the worst mesh input from -99.7 to -43.2 ps, with hold
-at 5.0 ps or more at the slow corner and 1.6 ps at the fast one as before;
-the worst end, elsewhere, stays at -106.3 ps (record 019). The top's sign-off
+-58.1 to -41.8 ns and the input `mesh_req_wdata[262]` from -99.7 to
+-43.2 ps, with hold at 5.0 ps or more at the slow corner and 1.6 ps at the
+fast one as before; the worst end, elsewhere, stays at -106.3 ps (record
+019). The top's sign-off
 run of slack and electrical on run 036 passed electrical and left slack
 open on func setup at the slow corner only (-101.8 ps, and -72.8 ps on the
 writeback data outputs); capture setup +15.2 ps and hold met everywhere.
