@@ -118,11 +118,16 @@ checksum), but its clock tree stage ended differently: func setup -94.2 ps
 and hold -95.2 ps in shift and capture at the slow corner, where run 036's
 met hold (+8.3 ps) with setup -97.5 ps. The repairs read the supply drop
 (the tool moves cells off the rails that sag most), so the new grid changes
-their course. Its global route stage then had hold to repair on routed
-estimates, as run 037 had, and the run had not reached the end of detailed
-routing when the session's time for layout ran out, so its routing and
-timing are not known. The M8 change is taken out again (commit
-``80327c2``); it runs at commit ``fd406f9``.
+their course. Its global route stage ended with func setup -62.4 ps
+(run 036: -155.1 ps) but hold -62.1 ps in shift and capture at the slow
+corner (TNS -20.3 ns), where run 036 met hold. Its repaired routes
+overflowed by 6,541 tracks, and the router went from 27,927 to 3,370
+violations in five iterations, as in run 036, when the session's time for
+layout ran out; its final timing is not known. With hold open at global
+route the run could not pass the flow gate as it stood, so the M8 change is
+taken out again (commit ``80327c2``); it runs at commit ``fd406f9``. That
+run 039 routes, where runs 037 and 038 did not, points at the area netlist
+or the cone region as the cause of their crowding.
 
 The committed flow is therefore run 036's with the new ECO step, which keeps
 every wire. On run 036's final database (``make`` builds the same one, as

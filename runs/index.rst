@@ -462,12 +462,12 @@ tracks in the congestion estimate, and DRC counts the router's violations.
      - not read
    * - 039
      - top
-     - clock tree (placement parasitics, propagated clocks), not finished
-     - -94.2
-     - -110.7
-     - -95.2 (shift and capture, slow)
-     - not read
-     - not routed
+     - detailed routing, not finished (timing on global routes)
+     - -62.4
+     - -36.4
+     - -62.1 (shift and capture, slow)
+     - 6,541 (after the repairs)
+     - 3,370 (fifth iteration)
      - not read
 
 The models, the bench and the netlist simulations are described with their
